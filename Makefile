@@ -1,0 +1,42 @@
+# Gianfarrow-BRU build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG := signoff/bru.toml
+
+-include flow/flow.mk
+
+.PHONY: help ci test unit model-test xcheck bench mutants model
+
+help:
+	@echo "make ci          what CI runs: unit and model tests, bench and mutants, flow to placement, early sign-off, floorplan check"
+	@echo "make bench       signoff lock, design and bench"
+	@echo "make model       Murphi models of the slot scheduler (outside CI)"
+	@echo "make place       synthesis, floorplan and placement"
+
+# Tests of the project's own
+test: unit model-test xcheck
+
+unit:
+	bash tests/run_unit.sh
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+xcheck:
+	bash tests/xcheck/run.sh
+
+# Sign-off of the function
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+
+# Model checking of the slot scheduler
+model:
+	bash model/murphi/run.sh
+
+ci: test mutants
