@@ -72,7 +72,8 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=registers +seed=1",
-      "+test=overwrite +seed=1"
+      "+test=overwrite +seed=1",
+      "+test=scenarios +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

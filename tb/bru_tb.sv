@@ -378,6 +378,27 @@ module bru_tb;
   int corrupt_kind = CORRUPT_NONE;
   int corrupt_beat = 0;
   logic prd_corrupt = 1'b0;
+  int part_gap_beat = -1;
+  int part_gap_cycles = 1;
+  int part_gap_left = 0;
+
+  // Directed digit-ready patterns
+  int pulse_wait = 0;
+  int pulse_low_min = 12;
+  int drop_slot = -1;
+  int drop_at [$];
+  int hold_slot = -1;
+  int hold_count = 0;
+
+  // Transfer times for the directed scenarios
+  int dig_cycle [SLOTS][BEATS];
+  int prd_cycle [BEATS];
+  int last_product_cycle [SLOTS] = '{default: 0};
+  int prd_while_dig_low = 0;
+  int ld_waiting_peak = 0;
+  bit watch_first_beat = 1'b0;
+  int first_beat_slot = -1;
+  int first_beat_index = -1;
 
   // Protocol monitor snapshots, streams dig prd rot ld ul
   localparam int STREAMS = 5;
@@ -463,11 +484,17 @@ module bru_tb;
     int b;
     int gap;
     s = int'(dig_slot);
+    if (watch_first_beat) begin
+      first_beat_slot = s;
+      first_beat_index = (sb_state[s] == SLOT_ROTATING) ? sb_count[s] : -1;
+      watch_first_beat = 1'b0;
+    end
     if (sb_state[s] != SLOT_ROTATING) begin
       report_error($sformatf("digit beat for slot %0d in state %s", s, state_name(sb_state[s])));
       return;
     end
     b = sb_count[s];
+    dig_cycle[s][b] = cycle;
     if (dig_data !== sb_expect[s][b])
       digit_mismatch(s, b);
     if (dig_last !== (b == BEATS - 1))
@@ -560,6 +587,8 @@ module bru_tb;
     end
     sb_ld_slots.push_back(s);
     sb_ld_words.push_back(ld_data);
+    if (sb_ld_slots.size() > ld_waiting_peak && !(sb_state[sb_ld_slots[0]] == SLOT_IDLE || sb_state[sb_ld_slots[0]] == SLOT_LOADING))
+      ld_waiting_peak = sb_ld_slots.size();
   endfunction
 
   function automatic void write_loads();
@@ -649,8 +678,10 @@ module bru_tb;
     t = b % 64;
     for (int l = 0; l < LANES; l++)
       acc_model[s][p][16*t + l] = acc_model[s][p][16*t + l] + prd_data[32*l +: 32];
+    prd_cycle[b] = cycle;
     sb_product_beat++;
     if (sb_product_beat == BEATS) begin
+      last_product_cycle[s] = cycle;
       sb_product_beat = 0;
       void'(sb_outstanding.pop_front());
       sb_state[s] = SLOT_UPDATED;
@@ -807,6 +838,8 @@ module bru_tb;
         end
         if (prd_valid && prd_ready) begin
           beats_prd++;
+          if (!dig_ready)
+            prd_while_dig_low++;
           on_product_beat();
         end
         write_loads();
@@ -842,6 +875,14 @@ module bru_tb;
       end
       if (!prd_valid || transfer) begin
         bubble = transfer && chance(part_bubble_pct);
+
+        // Leave a fixed gap before one beat of every train
+        if (transfer && part_gap_beat > 0 && part_beat == part_gap_beat)
+          part_gap_left = part_gap_cycles;
+        if (part_gap_left > 0) begin
+          part_gap_left--;
+          bubble = 1'b1;
+        end
         if (part_slot.size() > 0 && cycle >= part_start[0] && !part_hold && part_beat != part_hold_at && !bubble) begin
           s = part_slot[0];
           b = part_beat;
@@ -908,8 +949,31 @@ module bru_tb;
     case (dig_mode)
       DIG_RANDOM: ready = chance(dig_ready_pct);
       DIG_DRAIN: ready = (part_slot.size() == 0);
+      DIG_PULSE: begin
+        ready = 1'b0;
+        if (dig_valid && !dig_ready) begin
+          if (pulse_wait > 1) begin
+            pulse_wait--;
+          end else begin
+            ready = 1'b1;
+            pulse_wait = random_range(pulse_low_min, pulse_low_min + 4);
+          end
+        end
+      end
       default: ready = 1'b1;
     endcase
+
+    // Drop ready for one cycle once a slot has sent a given number of beats
+    if (drop_slot >= 0 && drop_at.size() > 0 && sb_state[drop_slot] == SLOT_ROTATING && sb_count[drop_slot] >= drop_at[0]) begin
+      ready = 1'b0;
+      void'(drop_at.pop_front());
+    end
+
+    // Hold ready low from the transfer of a given beat
+    if (hold_slot >= 0 && sb_state[hold_slot] == SLOT_ROTATING && sb_count[hold_slot] >= hold_count) begin
+      dig_hold = 1'b1;
+      hold_slot = -1;
+    end
     dig_ready <= ready && !dig_hold;
   end
 
@@ -1198,6 +1262,10 @@ module bru_tb;
     part_hold_at = -1;
     part_bubble_pct = 0;
     part_mode = PRODUCT_RANDOM;
+    part_gap_beat = -1;
+    drop_slot = -1;
+    drop_at.delete();
+    hold_slot = -1;
   endfunction
 
   // Finish every started load and step, and unload every slot
@@ -2019,6 +2087,365 @@ module bru_tb;
     check_settled("cases");
   endtask
 
+  // Directed scenarios from the stream and pipeline models
+
+  task automatic load_and_wait(bit [SLOTS-1:0] mask);
+    for (int i = 0; i < SLOTS; i++)
+      if (mask[i] && sb_state[i] == SLOT_IDLE && ld_pending(i) == 0)
+        push_load(i, 0, WORDS, IMAGE_RANDOM);
+    for (int i = 0; i < SLOTS; i++)
+      if (mask[i])
+        `WAIT_UNTIL(slot_ready(i), 4000, "the scenario loads")
+  endtask
+
+  task automatic wait_steps(int count, int limit, string what);
+    `WAIT_UNTIL(sb_steps >= count, limit, what)
+  endtask
+
+  // Beats 1 to 63 and 65 to 127 on consecutive cycles, one idle cycle before beat 64
+  function automatic int spacing_errors(int s, string what);
+    int errors;
+    int gap;
+    errors = 0;
+    for (int b = 1; b < BEATS; b++) begin
+      gap = dig_cycle[s][b] - dig_cycle[s][b - 1];
+      if (gap != ((b == 64) ? 2 : 1)) begin
+        if (errors == 0)
+          report_error($sformatf("%s: slot %0d beat %0d follows beat %0d after %0d cycles", what, s, b, b - 1, gap));
+        errors++;
+      end
+    end
+    return errors;
+  endfunction
+
+  task automatic scenario_d3();
+    int pairs [3][2] = '{'{-1, -1}, '{21, 1027}, '{0, 2047}};
+    int amount [2];
+    int steps;
+    int beats;
+    normal_traffic();
+    part_latency = 400;
+    load_and_wait(4'b0011);
+    foreach (pairs[k]) begin
+      for (int i = 0; i < 2; i++)
+        amount[i] = (pairs[k][i] < 0) ? random_range(0, 2047) : pairs[k][i];
+      wait_write_backs();
+      steps = sb_steps;
+      beats = beats_dig;
+      push_rotation(0, amount[0], 1'b0);
+      push_rotation(1, amount[1], 1'b0);
+      `WAIT_UNTIL(beats_dig - beats >= 2 * BEATS, 1000, "D3 digits")
+      if (spacing_errors(0, "D3") + spacing_errors(1, "D3") == 0)
+        say($sformatf("D3: slots 0 and 1 (a = %0d, %0d) back to back, every beat on time, %0d cycles from slot 0 beat 127 to slot 1 beat 0",
+                      amount[0], amount[1], dig_cycle[1][0] - dig_cycle[0][BEATS - 1]));
+      wait_steps(steps + 2, 2000, "D3 products");
+    end
+  endtask
+
+  task automatic scenario_p2();
+    int steps;
+    int span;
+    normal_traffic();
+    load_and_wait(4'b0100);
+    for (int k = 0; k < 4; k++) begin
+      part_latency = 16 + k;
+      wait_write_backs();
+      steps = sb_steps;
+      push_rotation(2, random_range(0, 2047), 1'b0);
+      wait_steps(steps + 1, 1000, "P2 products");
+      span = prd_cycle[BEATS - 1] - prd_cycle[0] + 1;
+      say($sformatf("P2: back-to-back train of 128 product beats taken in %0d cycles", span));
+      if (span > BEATS + 1)
+        report_error($sformatf("P2: a plain product train took %0d cycles, the parity rule allows one more than 128", span));
+    end
+  endtask
+
+  task automatic scenario_p5();
+    int holds [7] = '{1, 2, 3, 5, 8, 13, 40};
+    int s;
+    int steps;
+    normal_traffic();
+    part_latency = 16;
+    load_and_wait(4'b1100);
+    foreach (holds[k]) begin
+      s = 2 + k % 2;
+      wait_write_backs();
+      steps = sb_steps;
+      dig_hold = 1'b1;
+      push_rotation(s, random_range(0, 2047), 1'b0);
+      `WAIT_UNTIL(dig_valid && int'(dig_slot) == s, 200, "P5 first beat")
+      wait_cycles(holds[k]);
+      if (sb_count[s] != 0)
+        report_error("P5: a beat was taken while dig_ready was low");
+      dig_hold = 1'b0;
+      say($sformatf("P5: slot %0d beat 0 held for %0d cycles or more at the port", s, holds[k]));
+      wait_steps(steps + 1, 1000, "P5 step");
+    end
+  endtask
+
+  task automatic scenario_p1();
+    int steps;
+    int beats;
+    normal_traffic();
+    part_latency = 16;
+    load_and_wait(4'b0011);
+    for (int k = 0; k < 2; k++) begin
+      wait_write_backs();
+      steps = sb_steps;
+      beats = beats_dig;
+      pulse_low_min = 12;
+      pulse_wait = random_range(12, 16);
+      dig_mode = DIG_PULSE;
+      push_rotation(k, random_range(0, 2047), 1'b0);
+      push_rotation(1 - k, random_range(0, 2047), 1'b0);
+      `WAIT_UNTIL(beats_dig - beats >= 2 * BEATS, 9000, "P1 digits")
+      dig_mode = DIG_ALWAYS;
+      say($sformatf("P1: %0d beats of two back-to-back steps, each held 12 to 16 cycles at the port with one ready cycle between",
+                    beats_dig - beats));
+      wait_steps(steps + 2, 2000, "P1 products");
+    end
+  endtask
+
+  task automatic scenario_s1();
+    int gaps [4] = '{127, 126, 125, 124};
+    int steps;
+    int distance;
+    normal_traffic();
+    load_and_wait(4'b0001);
+    for (int latency = 16; latency <= 17; latency++) begin
+      foreach (gaps[k]) begin
+        part_latency = latency;
+        part_gap_beat = gaps[k];
+        part_gap_cycles = 1;
+        wait_write_backs();
+        steps = sb_steps;
+        push_rotation(0, random_range(0, 2047), 1'b0);
+        push_rotation(0, random_range(0, 2047), 1'b0);
+        wait_steps(steps + 1, 1000, "S1 first step");
+        part_gap_beat = -1;
+        if (prd_cycle[gaps[k]] - prd_cycle[gaps[k] - 1] < 2)
+          report_error($sformatf("S1: no product gap before beat %0d", gaps[k]));
+        `WAIT_UNTIL(sb_state[0] == SLOT_ROTATING && sb_count[0] > 0, 200, "S1 second step")
+        distance = dig_cycle[0][0] - last_product_cycle[0];
+        say($sformatf("S1: gap before product beat %0d, second step's first digit beat %0d cycles after the last product",
+                      gaps[k], distance));
+        if (distance < NEXT_STEP_MIN)
+          report_error($sformatf("S1: second step's first digit beat %0d cycles after the first step's last product, at least %0d expected",
+                                 distance, NEXT_STEP_MIN));
+        wait_steps(steps + 2, 1000, "S1 second step");
+      end
+    end
+  endtask
+
+  task automatic scenario_s2();
+    int latencies [2] = '{8, 60};
+    int steps;
+    int taken;
+    normal_traffic();
+    load_and_wait(4'b0011);
+    foreach (latencies[k]) begin
+      part_latency = latencies[k];
+      wait_write_backs();
+      steps = sb_steps;
+      hold_slot = 1;
+      hold_count = 2;
+      push_rotation(0, random_range(0, 2047), 1'b0);
+      push_rotation(1, random_range(0, 2047), 1'b0);
+      `WAIT_UNTIL(dig_hold, 600, "S2 second beat of slot 1")
+      taken = prd_while_dig_low;
+      `WAIT_UNTIL(sb_state[0] == SLOT_UPDATED, 2000, "S2 products during the digit stall")
+      taken = prd_while_dig_low - taken;
+      say($sformatf("S2: dig_ready low after slot 1 beat %0d, %0d product beats of slot 0 taken meanwhile", sb_count[1] - 1, taken));
+      if (taken != BEATS)
+        report_error($sformatf("S2: %0d of slot 0's products taken while dig_ready was low", taken));
+      if (sb_count[1] != 2)
+        report_error($sformatf("S2: slot 1 sent %0d beats before the stall, expected 2", sb_count[1]));
+      dig_hold = 1'b0;
+      wait_steps(steps + 2, 2000, "S2 second step");
+    end
+  endtask
+
+  task automatic scenario_s3();
+    int steps;
+    int exact;
+    int gap;
+    normal_traffic();
+    load_and_wait(4'b1000);
+    exact = 0;
+    say("S3: a one-cycle product gap before each beat 1 to 127 in turn");
+    for (int g = 1; g < BEATS; g++) begin
+      part_latency = random_range(16, 19);
+      part_gap_beat = g;
+      part_gap_cycles = 1;
+      steps = sb_steps;
+      push_rotation(3, random_range(0, 2047), 1'b0);
+      wait_steps(steps + 1, 1000, "S3 step");
+      gap = prd_cycle[g] - prd_cycle[g - 1];
+      if (gap < 2)
+        report_error($sformatf("S3: product beat %0d taken %0d cycle after beat %0d", g, gap, g - 1));
+      if (gap == 2 && (g == 1 || prd_cycle[g - 1] - prd_cycle[g - 2] == 1))
+        exact++;
+      if (g == 2 && gap == 2 && prd_cycle[1] - prd_cycle[0] == 1)
+        say("S3: product beats 0 and 1 back to back, one idle cycle, then beat 2");
+    end
+    part_gap_beat = -1;
+    say($sformatf("S3: %0d of 127 trains showed the single idle cycle right after two back-to-back beats", exact));
+  endtask
+
+  task automatic scenario_s4();
+    int steps;
+    int distance;
+    normal_traffic();
+    part_latency = 16;
+    load_and_wait(4'b0011);
+    for (int offset = -6; offset <= 6; offset++) begin
+      wait_write_backs();
+      steps = sb_steps;
+      push_rotation(0, random_range(0, 2047), 1'b0);
+      `WAIT_UNTIL(sb_state[0] == SLOT_ROTATING, 200, "S4 rotation of slot 0")
+      if (offset < 0)
+        `WAIT_UNTIL(sb_state[0] == SLOT_UPDATING && sb_product_beat >= BEATS + offset, 1000, "S4 product train")
+      else begin
+        `WAIT_UNTIL(sb_state[0] == SLOT_UPDATED, 1000, "S4 product train")
+        wait_cycles(offset);
+      end
+      push_rotation(1, random_range(0, 2047), 1'b0);
+      wait_steps(steps + 2, 2000, "S4 steps");
+      distance = dig_cycle[1][0] - last_product_cycle[0];
+      say($sformatf("S4: slot 1 rotation word sent at offset %0d to slot 0's last product, first beat %0d cycles after it", offset, distance));
+    end
+  endtask
+
+  task automatic scenario_s5();
+    int lead [5] = '{1, 2, 3, 5, 8};
+    int steps;
+    normal_traffic();
+    part_latency = 16;
+    load_and_wait(4'b0001);
+    push_load(1, 0, WORDS, IMAGE_RANDOM);
+    foreach (lead[k]) begin
+      `WAIT_UNTIL(sb_state[1] == SLOT_LOADING && sb_count[1] >= WORDS - lead[k], 4000, "S5 load of slot 1")
+      steps = sb_steps;
+      ld_waiting_peak = 0;
+      push_rotation(0, random_range(0, 2047), 1'b0);
+      push_rotation(1, random_range(0, 2047), 1'b1);
+      push_load(1, 0, WORDS, IMAGE_RANDOM);
+      `WAIT_UNTIL(sb_state[1] == SLOT_LOADING && sb_steps >= steps + 2, 6000, "S5 unload and new load")
+      say($sformatf("S5: slot 0 rotated as slot 1 took its last %0d load words, %0d words of the new load waited in the block",
+                    lead[k], ld_waiting_peak));
+    end
+    `WAIT_UNTIL(slot_ready(1), 2000, "S5 last load")
+  endtask
+
+  task automatic scenario_p3_case(int unloading, int rotating, int amount, bit drops, output int unload_words);
+    int steps;
+    int words;
+    normal_traffic();
+    load_and_wait((4'b0001 << unloading) | (4'b0001 << rotating));
+    wait_write_backs();
+    part_latency = 16;
+    ul_hold = 1'b1;
+    steps = sb_steps;
+    push_rotation(unloading, random_range(0, 2047), 1'b1);
+    wait_steps(steps + 1, 1000, "P3 last step");
+    wait_cycles(30);
+    part_latency = 400;
+    if (drops) begin
+      drop_slot = rotating;
+      drop_at = {9, 22, 31, 47, 58, 70, 83, 99, 110, 121};
+    end
+    push_rotation(rotating, amount, 1'b0);
+    `WAIT_UNTIL(sb_state[rotating] == SLOT_ROTATING, 200, "P3 rotation")
+    ul_hold = 1'b0;
+    words = beats_ul;
+    `WAIT_UNTIL(sb_state[rotating] == SLOT_AWAITING, 1000, "P3 digits")
+    unload_words = beats_ul - words;
+    if (drops && drop_at.size() != 0)
+      report_error("P3: not every dig_ready drop was made");
+    drop_slot = -1;
+    wait_steps(steps + 2, 2000, "P3 products");
+    `WAIT_UNTIL(sb_state[unloading] == SLOT_IDLE, 2000, "P3 unload")
+  endtask
+
+  task automatic scenario_p3();
+    int amounts [2] = '{21, 1027};
+    int quiet;
+    int paused;
+    foreach (amounts[k]) begin
+      scenario_p3_case(2 * k, 2 * k + 1, amounts[k], 1'b0, quiet);
+      scenario_p3_case(2 * k, 2 * k + 1, amounts[k], 1'b1, paused);
+      say($sformatf("P3: a = %0d, unload words taken during the rotation: %0d with ten one-cycle dig_ready drops, %0d without",
+                    amounts[k], paused, quiet));
+      if (paused <= quiet)
+        report_error("P3: the unload took no paused rotation cycle");
+    end
+  endtask
+
+  task automatic scenario_p4();
+    int stalled;
+    normal_traffic();
+    part_latency = 16;
+    load_and_wait(4'b0001);
+    dig_hold = 1'b1;
+    push_rotation(0, random_range(0, 2047), 1'b0);
+    `WAIT_UNTIL(dig_valid, 200, "P4 first beat")
+    wait_cycles(40);
+    stalled = sb_count[0];
+    if (stalled != 0)
+      report_error("P4: a beat was taken while dig_ready was low");
+    say("P4: digit stream stalled with the pipeline full, rst_n for 64 ns");
+    fork
+      reset_pulse(1'b1, 1'b0, 64.0);
+      begin
+        `WAIT_UNTIL(clk_reset, 20, "the reset register")
+        dig_hold = 1'b0;
+      end
+    join
+    `WAIT_UNTIL(!clk_reset, 20, "the end of the reset")
+    first_beat_slot = -1;
+    first_beat_index = -1;
+    watch_first_beat = 1'b1;
+    load_and_wait(4'b0100);
+    push_rotation(2, random_range(0, 2047), 1'b0);
+    `WAIT_UNTIL(!watch_first_beat, 600, "the first digit beat after the reset")
+    say($sformatf("P4: first digit beat after the reset is slot %0d beat %0d", first_beat_slot, first_beat_index));
+    if (first_beat_slot != 2 || first_beat_index != 0)
+      report_error($sformatf("P4: first digit beat after the reset is slot %0d beat %0d, expected slot 2 beat 0",
+                             first_beat_slot, first_beat_index));
+  endtask
+
+  task automatic test_scenarios();
+    say("scenarios: D3, two steps back to back without contention");
+    scenario_d3();
+    say("scenarios: P2, plain product trains");
+    scenario_p2();
+    say("scenarios: P5, dig_ready low from the first beat");
+    scenario_p5();
+    say("scenarios: P1, long digit stalls over two back-to-back steps");
+    scenario_p1();
+    settle(20000);
+    say("scenarios: S1, two steps of one slot with a product gap before the last beats");
+    scenario_s1();
+    say("scenarios: S2, digit stall until the older step's products drain");
+    scenario_s2();
+    say("scenarios: S3, product gap swept over a train");
+    scenario_s3();
+    say("scenarios: S4, rotation eligible in the write-back tail");
+    scenario_s4();
+    settle(20000);
+    say("scenarios: S5, new load behind a last rotation word");
+    scenario_s5();
+    settle(20000);
+    say("scenarios: P3, unload in the cycles of a paused rotation");
+    scenario_p3();
+    settle(20000);
+    check_settled("scenarios before the reset");
+    say("scenarios: P4, minimum reset over a stalled pipeline");
+    scenario_p4();
+    settle(20000);
+    check_settled("scenarios");
+  endtask
+
   // Run
   initial begin : main
     real watchdog_ns;
@@ -2031,6 +2458,7 @@ module bru_tb;
       "workload": watchdog_cycles = 45000;
       "backpressure": watchdog_cycles = 60000;
       "reset_min": watchdog_cycles = 120000;
+      "scenarios": watchdog_cycles = 200000;
       default: watchdog_cycles = 60000;
     endcase
     watchdog_ns = watchdog_cycles * period_ns * 1.2 + 1000.0;
@@ -2066,6 +2494,7 @@ module bru_tb;
       "registers": test_registers();
       "overwrite": test_overwrite();
       "cases": test_cases();
+      "scenarios": test_scenarios();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 

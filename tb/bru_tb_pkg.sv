@@ -15,6 +15,13 @@ package bru_tb_pkg;
   // First digit beat of an uncontended step, in cycles after the rotation word
   localparam int FIRST_BEAT_MAX = 12;
 
+  // Next step of a slot, from its last product to its first digit beat.
+  // The last product is read the cycle after its transfer at the earliest,
+  // written back three cycles later, and beat 0 of the next step is read
+  // after the prologue that follows the write-back, seven cycles before it
+  // reaches the port.
+  localparam int NEXT_STEP_MIN = 14;
+
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h01;
   localparam logic [7:0] REG_ERROR = 8'h02;
@@ -37,6 +44,7 @@ package bru_tb_pkg;
   localparam int DIG_ALWAYS = 0;
   localparam int DIG_RANDOM = 1;
   localparam int DIG_DRAIN = 2;
+  localparam int DIG_PULSE = 3;
 
   localparam int PRODUCT_RANDOM = 0;
   localparam int PRODUCT_SMALL_SUM = 1;

@@ -116,7 +116,7 @@ check streams_update_stall streams "every started step can finish" VARIANT=2
 check streams_no_parity streams "two accesses meet one macro" VARIANT=3
 check streams_no_drain streams "two accesses meet one macro" VARIANT=4
 check streams_load_state_only streams "load word for a slot that is not idle or loading" VARIANT=5
-check streams_buffered_accept streams "word for a slot that is not" VARIANT=6
+check streams_busy_load streams "load word for a slot that is not idle or loading" VARIANT=6
 check pipeline_small_skid pipeline "push into a full digit buffer" DIGIT_DEPTH="$depth" VARIANT=1
 check pipeline_write_early pipeline "no two accesses meet one macro" DIGIT_DEPTH="$depth" VARIANT=2
 check pipeline_hold_on_advance pipeline "held rotation group overwritten" DIGIT_DEPTH="$depth" VARIANT=3

@@ -1,11 +1,10 @@
 -- Slot and stream protocol
 --
--- Follows the rules of rtl/bru_scheduler.sv and rtl/bru_slot_control.sv,
--- except that a rotation or load word is checked against its slot before
--- the port takes it.  Sizes: two slots, a step of one polynomial of four
--- beats, four load and unload words a slot, two macros (one a half).  The
--- digit path is taken as one cycle, and reset, the register port, the
--- ERROR bits and product tag errors are left out.
+-- Follows the rules of rtl/bru_scheduler.sv, rtl/bru_slot_control.sv and
+-- the input buffers of rtl/bru_stream_in.sv.  Sizes: two slots, a step of
+-- one polynomial of four beats, four load and unload words a slot, two
+-- macros (one a half).  The digit path is taken as one cycle, and reset,
+-- the register port, the ERROR bits and product tag errors are left out.
 
 const
   SLOTS: 2;
@@ -14,6 +13,7 @@ const
   MACROS: 2;
   DIGIT_DEPTH: 2;
   UNLOAD_DEPTH: 2;
+  BUFFER_DEPTH: 2;
 
   -- Bad variants for the negative runs of the run script
   VARIANT: 0;
@@ -22,7 +22,7 @@ const
   NO_PARITY: 3;
   NO_DRAIN: 4;
   LOAD_STATE_ONLY: 5;
-  BUFFERED_ACCEPT: 6;
+  BUSY_LOAD: 6;
 
 type
   slot_t: 0..SLOTS-1;
@@ -48,15 +48,24 @@ type
     index: word_t;
   end;
 
-  port_t: record
-    valid: boolean;
+  rotation_entry_t: record
     slot: slot_t;
     last: boolean;
   end;
 
+  load_buffer_t: array [0..BUFFER_DEPTH-1] of slot_t;
+  rotation_buffer_t: array [0..BUFFER_DEPTH-1] of rotation_entry_t;
+
   event_t: record
     valid: boolean;
     slot: slot_t;
+  end;
+
+  -- Only the first and the last word of a load step the slot state
+  written_t: record
+    valid: boolean;
+    slot: slot_t;
+    last: boolean;
   end;
 
 var
@@ -67,17 +76,16 @@ var
   data: array [slot_t] of array [word_t] of data_t;
   phase: boolean;
 
-  -- Load port and input register
-  load_pins: port_t;
-  load_seen: port_t;
+  -- Load port, input buffer and the registered write event
   load_ready: boolean;
-  load_word: stage_t;
+  load_buffer: load_buffer_t;
+  load_count: 0..BUFFER_DEPTH;
+  load_written: written_t;
 
-  -- Rotation port, input register and sequencer
-  rotation_pins: port_t;
-  rotation_seen: port_t;
+  -- Rotation port, input buffer and sequencer
   rotation_ready: boolean;
-  rotation_word: port_t;
+  rotation_buffer: rotation_buffer_t;
+  rotation_count: 0..BUFFER_DEPTH;
   rotating: boolean;
   rotation_slot: slot_t;
   rotation_issue: issue_t;
@@ -97,7 +105,6 @@ var
   owed: 0..SLOTS;
 
   -- Product port, input buffer and update sequencer
-  product_pins: stage_t;
   product_ready: boolean;
   product_open: boolean;
   products: array [0..1] of tag_t;
@@ -130,7 +137,7 @@ var
 
 function LoadAllowed(s: slot_t): boolean;
 begin
-  return (state[s] = IDLE | state[s] = LOADING)
+  return (VARIANT = BUSY_LOAD | state[s] = IDLE | state[s] = LOADING)
        & (VARIANT = LOAD_STATE_ONLY | loaded[s] < WORDS);
 end;
 
@@ -139,19 +146,13 @@ begin
   return forall s: slot_t do
            state[s] = IDLE | state[s] = LOADING | state[s] = READY
          end
-       & !rotation_word.valid & !rotating & digit_count = 0
-       & step_count = 0 & owed = 0 & product_count = 0 & !product_pins.valid
+       & rotation_count = 0 & load_count = 0 & !load_written.valid
+       & !rotating & digit_count = 0
+       & step_count = 0 & owed = 0 & product_count = 0
        & !write[1].valid & !write[2].valid & !write[3].valid
        & !sent.valid & !first.valid & !done.valid & !unloaded.valid
        & unload_count = 0 & !unload_read.valid & unload_buffered = 0
        & neighbor_count = 0;
-end;
-
-procedure ClearPort(var p: port_t);
-begin
-  p.valid := false;
-  undefine p.slot;
-  undefine p.last;
 end;
 
 procedure ClearStage(var p: stage_t);
@@ -175,6 +176,24 @@ begin
   undefine queue[SLOTS-1];
 end;
 
+procedure PopLoad();
+begin
+  for i := 0 to BUFFER_DEPTH-2 do
+    if i + 1 < load_count then load_buffer[i] := load_buffer[i+1]; else undefine load_buffer[i]; end;
+  end;
+  undefine load_buffer[BUFFER_DEPTH-1];
+  load_count := load_count - 1;
+end;
+
+procedure PopRotation();
+begin
+  for i := 0 to BUFFER_DEPTH-2 do
+    if i + 1 < rotation_count then rotation_buffer[i] := rotation_buffer[i+1]; else undefine rotation_buffer[i]; end;
+  end;
+  undefine rotation_buffer[BUFFER_DEPTH-1];
+  rotation_count := rotation_count - 1;
+end;
+
 -- One clock edge
 
 procedure Clock(dig_ready: boolean; ul_ready: boolean; hold: boolean;
@@ -190,8 +209,7 @@ var
   take_word: boolean;
   product_transfer: boolean;
   step_done: boolean;
-  next_load_ready: boolean;
-  next_rotation_ready: boolean;
+  was_written: written_t;
   was_sent: event_t;
   was_first: event_t;
   was_done: event_t;
@@ -200,6 +218,7 @@ var
   s: slot_t;
   head: tag_t;
 begin
+  was_written := load_written;
   was_sent := sent;
   was_first := first;
   was_done := done;
@@ -219,12 +238,15 @@ begin
                 & (VARIANT = NO_DRAIN | !write_pending);
   unload_issue := unload_count > 0 & !write_pending & !update_issue & !rotate_issue
                 & (unload_read.valid ? 1 : 0) + unload_buffered < UNLOAD_DEPTH;
-  load_issue := load_word.valid & !write_pending
+  load_issue := load_count > 0 & !write_pending
               & !update_issue & !rotate_issue & !unload_issue;
   if load_issue then
-    load_issue := state[load_word.slot] = IDLE | state[load_word.slot] = LOADING;
+    load_issue := LoadAllowed(load_buffer[0]);
   end;
-  take_word := rotation_word.valid & !rotating;
+  take_word := rotation_count > 0 & !rotating;
+  if take_word then
+    take_word := state[rotation_buffer[0].slot] = READY;
+  end;
 
   -- Count the accesses at the macro pins in the next cycle
   for m: macro_t do uses[m] := 0; end;
@@ -240,33 +262,25 @@ begin
   if unload_issue then
     uses[unload_word % MACROS] := uses[unload_word % MACROS] + 1;
   end;
-  if load_issue then
-    uses[load_word.index % MACROS] := uses[load_word.index % MACROS] + 1;
+  if load_issue & loaded[load_buffer[0]] < WORDS then
+    uses[loaded[load_buffer[0]] % MACROS] := uses[loaded[load_buffer[0]] % MACROS] + 1;
   end;
   for m: macro_t do
     assert uses[m] <= 1 "two accesses meet one macro";
   end;
 
-  -- Registered readies of the word ports, from this cycle's registers only
-  next_load_ready := !load_ready & load_seen.valid;
-  if next_load_ready then
-    next_load_ready := LoadAllowed(load_seen.slot)
-                     & (!load_word.valid | load_issue);
-  end;
-  next_rotation_ready := !rotation_ready & rotation_seen.valid;
-  if next_rotation_ready then
-    next_rotation_ready := state[rotation_seen.slot] = READY
-                         & (!rotation_word.valid | take_word);
-  end;
-
-  -- Sample the word pins, dropping a word that transfers at this edge
-  load_seen := load_pins;
-  if load_ready then ClearPort(load_seen); end;
-  rotation_seen := rotation_pins;
-  if rotation_ready then ClearPort(rotation_seen); end;
-
   -- Step the slot states from the events of the last edge
   for s: slot_t do
+    if was_written.valid & was_written.slot = s then
+      if was_written.last then
+        assert state[s] = LOADING "last load word of a slot that is not loading";
+        state[s] := READY;
+        loaded[s] := 0;
+      else
+        assert state[s] = IDLE "first load word of a slot that is not idle";
+        state[s] := LOADING;
+      end;
+    end;
     if was_sent.valid & was_sent.slot = s then
       assert state[s] = ROTATING "last digit of a slot that is not rotating";
       state[s] := AWAITING;
@@ -358,14 +372,14 @@ begin
   end;
 
   -- Take the product transfer
-  product_transfer := product_pins.valid & product_ready & product_open;
+  product_transfer := present_product;
   step_done := product_transfer & product_beat = BEATS-1;
   ClearEvent(first);
   if product_transfer then
     assert owed > 0 "product beat with no outstanding step";
     assert product_count < 2 "product buffer overflow";
-    products[product_count].slot := product_pins.slot;
-    products[product_count].index := product_pins.index;
+    products[product_count].slot := neighbor_steps[0];
+    products[product_count].index := neighbor_sent;
     product_count := product_count + 1;
     if product_beat = 0 then
       first.valid := true;
@@ -393,7 +407,6 @@ begin
       product_beat := product_beat + 1;
       neighbor_sent := neighbor_sent + 1;
     end;
-    ClearStage(product_pins);
   end;
   product_ready := product_count < 2;
 
@@ -427,12 +440,16 @@ begin
     end;
   end;
 
-  -- Start the next accepted rotation
+  -- Start the rotation at the head of its buffer
   if take_word then
+    s := rotation_buffer[0].slot;
+    assert state[s] = READY "rotation word for a slot that is not ready";
+    state[s] := ROTATING;
+    ending[s] := rotation_buffer[0].last;
     rotating := true;
-    rotation_slot := rotation_word.slot;
+    rotation_slot := s;
     rotation_issue := 0;
-    ClearPort(rotation_word);
+    PopRotation();
   end;
 
   -- Take the unload transfer, then move the read into the buffer
@@ -474,76 +491,53 @@ begin
     end;
   end;
 
-  -- Issue the load write
+  -- Write the load word at the head of its buffer, the state follows at
+  -- the next edge
+  load_written.valid := false;
+  undefine load_written.slot;
+  undefine load_written.last;
   if load_issue then
-    s := load_word.slot;
-    assert data[s][load_word.index] = STALE "load overwrites a live word";
-    data[s][load_word.index] := CURRENT;
-    if load_word.index = 0 then
-      assert state[s] = IDLE "first load word of a slot that is not idle";
-      state[s] := LOADING;
-    end;
-    if load_word.index = WORDS-1 then
-      state[s] := READY;
-      loaded[s] := 0;
-    end;
-    ClearStage(load_word);
-  end;
-
-  -- Take the load transfer
-  if load_pins.valid & load_ready then
-    s := load_pins.slot;
-    assert !load_word.valid "load input register overflow";
+    s := load_buffer[0];
     assert (state[s] = IDLE | state[s] = LOADING) & loaded[s] < WORDS
       "load word for a slot that is not idle or loading";
-    load_word.valid := true;
-    load_word.slot := s;
-    load_word.index := loaded[s];
+    assert data[s][loaded[s]] = STALE "load overwrites a live word";
+    data[s][loaded[s]] := CURRENT;
+    if loaded[s] = 0 | loaded[s] = WORDS-1 then
+      load_written.valid := true;
+      load_written.slot := s;
+      load_written.last := loaded[s] = WORDS-1;
+    end;
     loaded[s] := loaded[s] + 1;
+    PopLoad();
+  end;
+
+  -- Take the load transfer into the buffer, whatever the slot's state
+  if load_choice < SLOTS then
+    s := load_choice;
+    assert load_ready & load_count < BUFFER_DEPTH "load input buffer overflow";
+    load_buffer[load_count] := s;
+    load_count := load_count + 1;
+    front_sent[s] := front_sent[s] + 1;
     if front_sent[s] = WORDS then
       front[s] := LOADED;
       front_sent[s] := 0;
     end;
-    ClearPort(load_pins);
   end;
 
-  -- Take the rotation transfer
-  if rotation_pins.valid & rotation_ready then
-    s := rotation_pins.slot;
-    assert !rotation_word.valid "rotation input register overflow";
-    assert state[s] = READY "rotation word for a slot that is not ready";
-    state[s] := ROTATING;
-    ending[s] := rotation_pins.last;
-    rotation_word := rotation_pins;
-    ClearPort(rotation_pins);
-  end;
-
-  load_ready := next_load_ready;
-  rotation_ready := next_rotation_ready;
-  if VARIANT = BUFFERED_ACCEPT then
-    load_ready := !load_word.valid;
-    rotation_ready := !rotation_word.valid;
-  end;
-
-  -- Present new words and products
-  if load_choice < SLOTS then
-    load_pins.valid := true;
-    load_pins.slot := load_choice;
-    load_pins.last := false;
-    front_sent[load_choice] := front_sent[load_choice] + 1;
-  end;
+  -- Take the rotation transfer into the buffer
   if rotation_choice < 2*SLOTS then
     s := rotation_choice % SLOTS;
-    rotation_pins.valid := true;
-    rotation_pins.slot := s;
-    rotation_pins.last := rotation_choice >= SLOTS;
-    if rotation_pins.last then front[s] := FREE; end;
+    assert rotation_ready & rotation_count < BUFFER_DEPTH "rotation input buffer overflow";
+    rotation_buffer[rotation_count].slot := s;
+    rotation_buffer[rotation_count].last := rotation_choice >= SLOTS;
+    rotation_count := rotation_count + 1;
+    if rotation_choice >= SLOTS then front[s] := FREE; end;
   end;
-  if present_product & !product_pins.valid & neighbor_count > 0 then
-    product_pins.valid := true;
-    product_pins.slot := neighbor_steps[0];
-    product_pins.index := neighbor_sent;
-  end;
+
+  -- Grant ready for the next edge while an entry is free
+  load_ready := load_count < BUFFER_DEPTH;
+  rotation_ready := rotation_count < BUFFER_DEPTH;
+
   if hold then neighbor_hold := true; end;
   if neighbor_count = 0 then neighbor_hold := false; end;
   phase := !phase;
@@ -562,14 +556,15 @@ begin
     front_sent[s] := 0;
   end;
   phase := false;
-  ClearPort(load_pins);
-  ClearPort(load_seen);
-  load_ready := false;
-  ClearStage(load_word);
-  ClearPort(rotation_pins);
-  ClearPort(rotation_seen);
-  rotation_ready := false;
-  ClearPort(rotation_word);
+  load_ready := true;
+  undefine load_buffer;
+  load_count := 0;
+  load_written.valid := false;
+  undefine load_written.slot;
+  undefine load_written.last;
+  rotation_ready := true;
+  undefine rotation_buffer;
+  rotation_count := 0;
   rotating := false;
   undefine rotation_slot;
   undefine rotation_issue;
@@ -583,7 +578,6 @@ begin
   ClearEvent(done);
   ClearEvent(unloaded);
   owed := 0;
-  ClearStage(product_pins);
   product_ready := true;
   product_open := false;
   undefine products;
@@ -607,6 +601,10 @@ end;
 
 -- Clock edge with every choice of the neighbor and the front end
 
+-- A word or product is offered only at an edge where the port's ready is 1,
+-- so it transfers at once.  Every ready is registered and does not depend on
+-- valid, so this gives the block every sequence of transfers that a sender
+-- holding valid could give.
 ruleset dig_ready: boolean; ul_ready: boolean; hold: boolean;
         present_product: boolean; load_choice: 0..SLOTS;
         rotation_choice: 0..2*SLOTS do
@@ -614,15 +612,11 @@ ruleset dig_ready: boolean; ul_ready: boolean; hold: boolean;
     (dig_ready -> (digit_count > 0 & !neighbor_hold))
     & (ul_ready -> unload_buffered > 0)
     & (hold -> (neighbor_count > 0 & !neighbor_hold))
-    & (present_product ->
-         ((neighbor_count > 0 | dig_ready)
-          & (!product_pins.valid | (product_ready & product_open))))
+    & (present_product -> (neighbor_count > 0 & product_ready & product_open))
     & (load_choice < SLOTS ->
-         ((!load_pins.valid | load_ready) & front[load_choice] = FREE
-          & front_sent[load_choice] < WORDS))
+         (load_ready & front[load_choice] = FREE & front_sent[load_choice] < WORDS))
     & (rotation_choice < 2*SLOTS ->
-         ((!rotation_pins.valid | rotation_ready)
-          & front[rotation_choice % SLOTS] = LOADED))
+         (rotation_ready & front[rotation_choice % SLOTS] = LOADED))
   ==>
   begin
     Clock(dig_ready, ul_ready, hold, present_product, load_choice, rotation_choice);
