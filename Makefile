@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/bru.toml
 
 -include flow/flow.mk
 
-.PHONY: help ci test unit model-test xcheck bench mutants model
+.PHONY: help ci test unit model-test xcheck bench mutants model ci-place
 
 help:
 	@echo "make ci          what CI runs: unit and model tests, bench and mutants, flow to placement, early sign-off, floorplan check"
@@ -39,4 +39,8 @@ mutants:
 model:
 	bash model/murphi/run.sh
 
-ci: test mutants
+# Flow through placement with its checks and the early sign-off
+ci-place:
+	bash flow/ci_place.sh
+
+ci: test mutants ci-place

@@ -21,3 +21,10 @@ sdc = ["flow/constraints/bru_shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+# Tester budget on every functional port in scan shift, as the shift SDC sets it
+[[timing.port]]
+name = ["dig_*", "prd_*", "rot_*", "ld_*", "ul_*", "reg_*", "rst_n", "cfg_rst_n", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,59 @@
+# Gianfarrow-BRU flow settings
+
+BRU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export BRU_FLOW := $(BRU_ROOT)/flow
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = bru
+export DESIGN_NICKNAME = bru
+BRU_RTL ?= $(BRU_ROOT)/rtl/bru_pkg.sv $(filter-out %/bru_pkg.sv,$(sort $(wildcard $(BRU_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(BRU_RTL)
+export SDC_FILE = $(BRU_FLOW)/constraints/bru_func.sdc
+export OR_SEED = 1
+
+# Accumulator store macro, typical view only
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# Adders go to ABC rather than to the stock full-adder cells, and Yosys runs no ABC pass of its own.
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# floorplan.py derives the outline from the synthesized area and writes DIE_AREA and CORE_AREA.
+# It keeps the row halo below off the macros too.
+BRU_FLOORPLAN ?= $(WORK_HOME)/floorplan
+-include $(BRU_FLOORPLAN)/floorplan.mk
+export BRU_FLOORPLAN
+export POST_FLOORPLAN_TCL = $(BRU_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BRU_FLOW)/macro_placement.tcl
+export PDN_TCL = $(BRU_FLOW)/pdn.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(BRU_FLOW)/pre_resize.tcl
+export POST_RESIZE_TCL = $(BRU_FLOW)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(BRU_FLOW)/post_place.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(BRU_FLOW)/pre_final_report.tcl

@@ -1,0 +1,93 @@
+# Gianfarrow-BRU functional mode
+
+# Clocks
+create_clock -name clk -period 869.5 [get_ports clk]
+create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 26 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Propagate the clocks once the tree is built, when the flow reads this file again
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+# Scan and test are held off in function, because shift is timed in its own mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set clock_ports [get_ports {clk cfg_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macro has only a typical view, so it gets twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set compute [at_mean_arrival clk]
+set configuration [at_mean_arrival cfg_clk]
+
+# Key-product interface, digits and products
+set key_inputs [get_ports {dig_ready prd_valid prd_data[*] prd_slot[*] prd_last}]
+set key_outputs [get_ports {dig_valid dig_data[*] dig_slot[*] dig_last prd_ready}]
+set_input_delay {*}$compute -max 350 $key_inputs
+set_input_delay {*}$compute -min 0 $key_inputs
+set_output_delay {*}$compute -max 350 $key_outputs
+set_output_delay {*}$compute -min 0 $key_outputs
+
+# Front-end streams, rotation, load and unload
+set front_inputs [get_ports {rot_valid rot_data[*] ld_valid ld_data[*] ld_slot[*] ul_ready}]
+set front_outputs [get_ports {rot_ready ld_ready ul_valid ul_data[*] ul_slot[*]}]
+set_input_delay {*}$compute -max 480 $front_inputs
+set_input_delay {*}$compute -min 0 $front_inputs
+set_output_delay {*}$compute -max 480 $front_outputs
+set_output_delay {*}$compute -min 0 $front_outputs
+
+# Register port
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$configuration -max 2000 $register_inputs
+set_input_delay {*}$configuration -min 0 $register_inputs
+set_output_delay {*}$configuration -max 2000 $register_outputs
+set_output_delay {*}$configuration -min 0 $register_outputs
+
+# Scan ports
+# They carry no function here, and scan_en = 0 deselects every scan input. The front-end budget keeps
+# them constrained so that a stitched chain end is still timed against clk.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$compute -max 480 $scan_inputs
+set_input_delay {*}$compute -min 0 $scan_inputs
+set_output_delay {*}$compute -max 480 $scan_outputs
+set_output_delay {*}$compute -min 0 $scan_outputs
+
+# Resets
+# Both are asynchronous and go only into their reset synchronizers (the test bypass is off), which
+# the crossing bound below covers. The delay gives the synchronizer inputs a start point.
+set_input_delay {*}$compute 0 [get_ports rst_n]
+set_input_delay {*}$configuration 0 [get_ports cfg_rst_n]
+
+# Crossings between clk and cfg_clk
+# Every signal that crosses is either the input of a two-stage synchronizer or a bus that is held
+# while its qualifier passes such a synchronizer. Each gets no hold check and a bound of one compute
+# period, which is shorter than the two synchronizer cycles that the qualifier takes, so the bus is
+# settled when it is sampled. Any other path between the clocks stays timed and fails.
+set first_stages [get_pins {*stage1_q*/D}]
+set_max_delay 869.5 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+set to_compute [get_cells {u_reg_cfg.hold_*}]
+set_max_delay 869.5 -ignore_clock_latency -from $to_compute -to [get_clocks clk]
+set_false_path -hold -from $to_compute -to [get_clocks clk]
+set to_configuration [get_cells {u_reg_clk.read_data*}]
+set_max_delay 869.5 -ignore_clock_latency -from $to_configuration -to [get_clocks cfg_clk]
+set_false_path -hold -from $to_configuration -to [get_clocks cfg_clk]

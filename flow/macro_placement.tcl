@@ -1,0 +1,3 @@
+# Macro placement hook
+
+source $::env(BRU_FLOORPLAN)/macros.tcl

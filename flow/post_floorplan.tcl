@@ -1,0 +1,4 @@
+# Floorplan hook
+
+# Place the pins and keep the notch empty
+source $::env(BRU_FLOORPLAN)/floorplan.tcl

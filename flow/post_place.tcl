@@ -1,0 +1,14 @@
+# Placement hook
+
+# Repair setup again on the legal placement
+# The first pass leaves paths there that a few more sizing changes fix. The changed cells are
+# legalized again.
+estimate_parasitics -placement
+repair_timing -setup -verbose
+detailed_placement
+estimate_parasitics -placement
+report_wns
+report_tns
+
+# Connect the supplies of the buffers that placement added
+global_connect
