@@ -1,0 +1,62 @@
+Runs
+====
+
+Every run below was made on the full-size RTL at 16 lanes, at the slow corner (SS, 0.63 V, 100 C) with scan
+flip-flops, clock gates, 5% derates on cells and nets, 10% on the macro and 26 ps of setup uncertainty, with ideal
+clocks before the tree. The flow runs on 8 threads with a fixed seed. Slacks are func mode unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Record
+   * - place-1, no setup repair at placement
+     - before 81002a0
+     - detailed placement
+     - −163
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - :doc:`place`
+   * - place-2, repair before legalization
+     - before 81002a0
+     - detailed placement
+     - −43.6
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - :doc:`place`
+   * - place-3, repair before and after legalization
+     - 81002a0
+     - detailed placement
+     - −24.3
+     - −251.6
+     - +22.6 (slow), −16.3 (fast, ideal clocks)
+     - not run
+     - not run
+     - 9,917 with taps and 11,886 scan tie cells
+     - :doc:`place`
+   * - place-3, global route trial
+     - 81002a0
+     - global route
+     - −177.7
+     - −56,002
+     - not read
+     - 0 on every layer
+     - not run
+     - as place-3
+     - :doc:`place`
+
+The first synthesis and the outline are recorded in :doc:`synthesis`.

@@ -1,0 +1,60 @@
+# Gianfarrow-BRU
+
+Gianfarrow-BRU is the coefficient-domain blind-rotation engine of a TFHE bootstrapping accelerator. It holds four
+ciphertext slots, each an accumulator of two 1,024-coefficient polynomials modulo 2^32, in eight 256x128 SRAM
+macros. For each step it forms X^a·ACC − ACC with a negacyclic rotator, splits every coefficient into three balanced
+8-bit digits for the key-product partition, and adds the returned products back into the accumulator. It is one
+flat ASAP7 block, `bru`, clocked at 1.15 GHz, with an L-shaped outline whose north-east quarter is left to the
+neighbour's twiddle store.
+
+<img src="runs/layout_small.png" width="320" alt="Placed cells of bru on the L-shaped floorplan">
+
+The design is described in `doc/specification.rst` (the plan, with floorplan and clocking) and
+`doc/interface.rst` (ports, streams and registers). `doc/design_review.rst` keeps the review table and
+`doc/models.rst` the model-checking results.
+
+## Targets and results
+
+Figures come from commit 81002a0 and the runs named in `runs/runs.rst`. The block is not signed off: it has not yet
+been through the clock tree, routing or a whole sign-off run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Compute clock | 869.5 ps at SS, 0.63 V, 100 C, 5% OCV, 26 ps setup uncertainty | placed setup WNS −24.3 ps (ideal clocks); −177.7 ps at global route | place-3 |
+| Hold | 8 ps uncertainty, also at FF | +22.6 ps at SS; −16.3 ps at FF before the tree | place-3 |
+| Throughput | each slot completes a step within 1,300 cycles at 16 lanes, L = 512 | step_cycles 1,182 | bench, workload run |
+| Latency, read address to digits | at most 9 cycles | 8 by design, asserted in the RTL on every uncontended beat; all 2,048 amounts walked by `model/schedule.py` | bench, schedule walk |
+| Lanes | 12 to 16 | 16 | `runs/synthesis.rst` |
+| Cells | about 50,000 placed (estimate) | 62,768 at synthesis | `runs/synthesis.rst` |
+| Starting utilization | 46% | 45.9% of the L-shaped core (247.968 x 237.600 um die) | `runs/synthesis.rst` |
+| SLVT share | at most 32% of cells | 4.6% | place-3 |
+| Global-route overflow | zero | 0 on every layer (clock nets not yet routed) | place-3 |
+| Static IR drop | within 3% per rail, each macro at 5 mW | not run | |
+| Setup and hold in every mode after routing, DRC, LVS | sign-off | not run | |
+
+## What is closed and what is open
+
+Closed: the specification and reference model, the access schedule walk over all 2,048 amounts, two Murphi models
+of the slot scheduler, the full RTL, the top-level bench (twelve runs, passing under `signoff`), coverage and
+mutants, the four-state check, constraints by mode, the floorplan and placement with the CI checks.
+
+Open: scan stitching and the shift simulation, the clock tree, routing, fill and GDS, the LEF abstract and the other
+hand-off views, power and IR drop, and the whole sign-off run. Each open item is in `signoff/pending` once the
+whole run has measured it.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), and
+OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3
+with pytest. `make model` also needs Debian's `rumur`. The ASAP7 platform is used where the flow installs it.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: unit benches, model tests, four-state check, sign-off of lock, design, bench and mutants, the flow through placement with its checks, the early sign-off and the floorplan check |
+| `make bench` | `signoff run signoff/bru.toml --only lock,design,bench` |
+| `make place` | synthesis, floorplan and placement into `build/flow` (each stage is redone only when its inputs change) |
+| `make model` | the Murphi models, outside CI (about four minutes) |
+
+The test command is `make ci`.
