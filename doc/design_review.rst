@@ -23,7 +23,7 @@ throughput model and the reference model cases.
      - high
      - The update shares only issue and the read registers, with its own select, adders and write registers.
        Rotation stops at issue, and products are served whenever rotation is stalled
-     - Murphi stream model, Murphi pipeline model, bench run backpressure
+     - Murphi stream model, Murphi pipeline model, bench runs backpressure and scenarios (S2)
    * - 2
      - At a = 21 the unrotated group of the free macros nearest to the beat leaves word 4t + 3 to beat t + 1, so
        a beat draws on reads from t − 1 to t + 1 and the spare cycle is lost. At a = 1 two held groups were needed
@@ -37,7 +37,8 @@ throughput model and the reference model cases.
      - high
      - Every stage clock gate is held open while its domain is in reset, and the minimum reset length covers the
        pipeline
-     - Bench runs reset_clk and reset_min, sign-off gatesim from random and all-ones starts
+     - Bench runs reset_clk, reset_min and scenarios (P4), four-state Icarus check, sign-off gatesim from random
+       and all-ones starts
    * - 4
      - rst_n falls inside a cycle in which ld_valid and ld_ready are 1. The synchronously reset ready flop stays 1
        to the edge, so the front end counts a word that the block drops. The same holds on every valid, ready and
@@ -94,7 +95,8 @@ throughput model and the reference model cases.
      - high
      - An update read of half h is placed only in a cycle of parity h, at all times. A bubble then costs at most
        one cycle more than its length
-     - Bench run workload with product bubbles, schedule walk update trains, throughput model
+     - Bench runs workload (with product bubbles) and scenarios (S3, the bubble swept over all 127 positions),
+       schedule walk update trains, throughput model
    * - B
      - After rst_n alone, the products of a forgotten step are taken as the result of a new step, since slot and
        count match
