@@ -290,9 +290,11 @@ Resets
 ------
 
 rst_n resets the clk domain and cfg_rst_n the cfg_clk domain. Each is synchronized into its own domain by two
-flip-flops for assertion and release, and the second flip-flop is the domain's reset register. Every other
-flip-flop resets synchronously from it, except the crossing's held address, write-data and read-data registers,
-which have no reset so that a reset of one domain cannot change data that the other is still copying. Every stage
+flip-flops for assertion and release, and the second flip-flop is the domain's reset register. Every control
+flip-flop and every valid bit resets synchronously from it. Wide data registers whose contents a valid bit
+qualifies (the read registers, the stage data, the write data and the digit and unload buffer entries) have no
+reset. The crossing's held address, write-data and read-data registers have none either, so that a reset of one
+domain cannot change data that the other is still copying. Every stage
 clock gate is held open while its domain's reset register is 1, so every register sees the reset.
 
 A reset takes effect two edges of its own clock after it is first sampled low, when the reset register becomes 1,

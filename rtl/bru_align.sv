@@ -27,6 +27,7 @@ module bru_align (
   logic [3:0]  wrap_lane;
   logic        beat_below;
   logic        beat_equal;
+  logic [15:0] negate;
 
   // Unpack the five rotated words into coefficients
   // source[0] to source[3] are the carry word 4t - q - 1.
@@ -44,13 +45,22 @@ module bru_align (
   assign beat_below = x_beat < wrap_beat;
   assign beat_equal = x_beat == wrap_beat;
 
-  // Register aligned lanes and their signs
+  // Find the lanes that take -x
+  always_comb begin
+    for (int l = 0; l < 16; l++) begin
+      negate[l] = (beat_below | (beat_equal & (4'(l) < wrap_lane))) ^ x_negate;
+    end
+  end
+
+  // Register aligned lanes, inverted where negated
+  // A negated lane holds ~x, and its flag goes on as the carry that completes -x, so
+  // stage R is a plain subtraction.
   always_ff @(posedge clk) begin
     for (int l = 0; l < 16; l++) begin
-      l_rotated[l] <= source[l + 4 - int'(offset)];
+      l_rotated[l] <= source[l + 4 - int'(offset)] ^ {32{negate[l]}};
       l_plain[l] <= x_base[l / 4][32 * (l % 4) +: 32];
-      l_negate[l] <= (beat_below | (beat_equal & (4'(l) < wrap_lane))) ^ x_negate;
     end
+    l_negate <= negate;
     l_slot <= x_slot;
     l_final <= x_final;
   end

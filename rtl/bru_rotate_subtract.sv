@@ -19,11 +19,12 @@ module bru_rotate_subtract (
 );
 
   // Form s*x - y with one adder a lane
-  // A wrapped lane needs -x - y = ~x + ~y + 2, and the subtraction below gives ~x - y,
-  // which is one short, so the missing 1 travels in r_carry to the rounding adder of stage D.
+  // Stage L has already inverted a wrapped lane, which needs -x - y = ~x + ~y + 2. The
+  // subtraction gives ~x - y, one short, so the missing 1 travels in r_carry to the
+  // rounding adder of stage D.
   always_ff @(posedge clk) begin
     for (int l = 0; l < 16; l++) begin
-      r_difference[l] <= (l_negate[l] ? ~l_rotated[l] : l_rotated[l]) - l_plain[l];
+      r_difference[l] <= l_rotated[l] - l_plain[l];
     end
     r_carry <= l_negate;
     r_slot <= l_slot;

@@ -74,7 +74,7 @@ module bru_update (
   logic         clock_a;
   logic         clock_m;
   logic         clock_x;
-  logic         select_half_q;
+  logic         select_half;
   logic [127:0] selected [4];
 
   // Hold the product while the old words are read
@@ -138,13 +138,20 @@ module bru_update (
 
   // Select word i from macro i or i + 4
   // The unload read-out uses this select too. The two never meet, because an unload read
-  // issues only in a cycle without an update read. The select is registered a cycle
-  // early because it fans out to all 512 bits.
-  always_ff @(posedge clk) begin
-    select_half_q <= m_valid ? m_half : unload_m_macro[2];
-  end
+  // issues only in a cycle without an update read.
+  assign select_half = m_valid ? m_half : unload_m_macro[2];
 
   for (genvar i = 0; i < 4; i++) begin : gen_word
+    // Register the select once a macro pair
+    // Each pair sits in its own channel, so one copy drives only its own 128 bits. The
+    // copies are equal, so keep is set on the flip-flop, which synthesis would otherwise
+    // merge (keep on the variable alone does not stop that).
+    (* keep *) logic select_half_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      select_half_q <= select_half;
+    end
+
     assign selected[i] = select_half_q ? read_data[4 + i] : read_data[i];
 
     // Add the products, one 32-bit adder a lane
