@@ -23,7 +23,8 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha256 $(FLOW_DIR)/floorplan.py $(F
   $(FLOW_DIR)/macro_placement.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl \
   $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha256 $(FLOW_DIR)/pre_resize.tcl $(FLOW_DIR)/post_resize.tcl \
-  $(FLOW_DIR)/post_place.tcl $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
+  $(FLOW_DIR)/post_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.py \
+  $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
 
 .PHONY: synth floorplan place images
 

@@ -1,5 +1,9 @@
 # Placement hook
 
+# Stitch the scan chains by location
+# The chains go in before the repair below, so that it sees the scan loads.
+source $::env(BRU_FLOW)/scan_stitch.tcl
+
 # Repair setup again on the legal placement
 # The first pass leaves paths there that a few more sizing changes fix. The changed cells are
 # legalized again.

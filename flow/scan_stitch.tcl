@@ -1,0 +1,291 @@
+# Scan chain stitching
+
+set flow_dir [file dirname [file normalize [info script]]]
+
+# Load the placed design, unless a placement hook has sourced this script
+set db [ord::get_db]
+set standalone [expr {[$db getChip] eq "NULL"}]
+if {$standalone} {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Trace a clock pin back to its port through buffers and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      utl::error FLW 911 "[[$iterm getInst] getName] is clocked through [$inst getName] ($master), which the stitching does not trace."
+    }
+  }
+  utl::error FLW 912 "[[$iterm getInst] getName] has no clock from a port."
+}
+
+# Find the flip-flop that a synchronizer first stage feeds, through buffers and inverters
+proc next_stage {inst} {
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $load
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 913 "[$inst getName] feeds [llength $found] flip-flops, not one second stage."
+  }
+  return [lindex $found 0]
+}
+
+# Return the tie cell that alone drives a net, or nothing
+proc tie_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Drop a new cell onto its neighbour for the legalizer to move
+proc place_beside {inst reference} {
+  lassign [$reference getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Count the chains from the scan ports
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+if {$chains == 0 || [$block findBTerm "scan_out\[[expr {$chains - 1}]\]"] eq "NULL"
+    || [$block findBTerm "scan_out\[$chains\]"] ne "NULL"} {
+  utl::error FLW 914 "The design has $chains scan inputs and a different number of scan outputs."
+}
+
+# Collect the scan flip-flops and their clocks
+# Every scan input must still be tied low, as the swap left it, so a stitched database is refused.
+set flops {}
+set domain [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[tie_driver [[$inst findITerm SI] getNet]] eq ""} {
+    utl::error FLW 915 "[$inst getName] has its scan input on a net other than a tie; the database is already stitched."
+  }
+  lappend flops $inst
+  dict set domain [$inst getName] [clock_port [$inst findITerm CLK]]
+}
+
+# Write the flip-flops and scan inputs for the ordering
+set table [file join $::env(OBJECTS_DIR) scan_flops.tsv]
+set stream [open $table w]
+puts $stream "chains\t$chains"
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  puts $stream "port\t$chain\t[expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]"
+}
+set first_stages {}
+foreach inst $flops {
+  set box [$inst getBBox]
+  set successor -
+  if {[string match *stage1_q* [$inst getName]]} {
+    set successor [[next_stage $inst] getName]
+    lappend first_stages [$inst getName]
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  puts $stream [join [list flop [$inst getName] $x $y [dict get $domain [$inst getName]] $successor] \t]
+}
+close $stream
+
+# Order the chains by location
+set order_file [file join $::env(OBJECTS_DIR) scan_order.tsv]
+puts [exec python3 [file join $flow_dir scan_chains.py] $table $order_file]
+set order [dict create]
+set stream [open $order_file]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign [split $line \t] chain name
+  dict lappend order $chain $name
+}
+close $stream
+
+# Stitch each chain from its scan input to its scan output
+# SDFH has only QN, so every link inverts. Where the clock changes, a latch that is open while the
+# launching clock is low passes each bit half a cycle late, so that a capturing clock that arrives
+# late still takes the previous bit and both clocks can shift together.
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set old_nets {}
+set latches 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set link [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous ""
+  foreach name [dict get $order $chain] {
+    set inst [$block findInst $name]
+
+    # Insert a lock-up latch at a change of clock
+    if {$previous ne "" && [dict get $domain $name] ne [dict get $domain [$previous getName]]} {
+      set latch_name scan_lockup_${chain}_$latches
+      set latch [odb::dbInst_create $block $lockup_master $latch_name]
+      [$latch findITerm D] connect $link
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set link [odb::dbNet_create $block ${latch_name}_q]
+      [$latch findITerm Q] connect $link
+      place_beside $latch $previous
+      incr latches
+    }
+
+    # Hook the scan input to the previous link
+    set scan_input [$inst findITerm SI]
+    lappend old_nets [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $link
+    set link [[$inst findITerm QN] getNet]
+    if {$link eq "NULL"} {
+      set link [odb::dbNet_create $block scan_link_$name]
+      [$inst findITerm QN] connect $link
+    }
+    set previous $inst
+  }
+
+  # Drive the scan output from the last flip-flop through a buffer beside it
+  set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set tie [tie_driver $output_net]
+  if {$tie eq ""} {
+    utl::error FLW 916 "scan_out\[$chain\] is not tied low; the database is already stitched."
+  }
+  odb::dbInst_destroy $tie
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $link
+  [$buffer findITerm Y] connect $output_net
+  place_beside $buffer $previous
+}
+
+# Remove the tie cells that held the scan inputs
+set ties 0
+foreach net [lsort -unique $old_nets] {
+  set tie [tie_driver $net]
+  if {$tie ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr ties
+  }
+}
+
+# Legalize the new cells and connect their supplies
+set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $padding -right $padding
+detailed_placement -incremental
+check_placement -verbose
+global_connect
+
+# Walk each chain from its scan input and report it
+set report_file [file join $::env(REPORTS_DIR) 3_scan_chains.rpt]
+set lines [list [format "%-5s %6s %9s %7s  %-10s %-s" chain length crossings latches head "first flip-flop, last flip-flop"]]
+set lengths {}
+set crossings 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set changes 0
+  set chain_latches 0
+  set first ""
+  set last ""
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]])
+          || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
+          || ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
+        lappend next $inst
+      }
+    }
+    if {[llength $next] != 1} {
+      utl::error FLW 917 "Chain $chain forks or stops at net [$net getName]."
+    }
+    set inst [lindex $next 0]
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      break
+    } elseif {[string match scan_lockup_* [$inst getName]]} {
+      incr chain_latches
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      set name [$inst getName]
+      if {$last ne "" && [dict get $domain $name] ne [dict get $domain $last]} {
+        incr changes
+      }
+      if {$first eq ""} {
+        set first $name
+      }
+      set last $name
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    }
+  }
+  set output_port [lindex [[[$inst findITerm Y] getNet] getBTerms] 0]
+  if {$output_port eq "" || [$output_port getName] ne "scan_out\[$chain\]"} {
+    utl::error FLW 918 "Chain $chain does not end on scan_out\[$chain\]."
+  }
+  if {$changes != $chain_latches} {
+    utl::error FLW 919 "Chain $chain changes clock $changes times with $chain_latches lock-up latches."
+  }
+  if {$last in $first_stages} {
+    utl::error FLW 920 "Chain $chain ends on the synchronizer first stage $last."
+  }
+  lappend lengths $length
+  incr crossings $changes
+  lappend lines [format "%-5d %6d %9d %7d  %-10s %s, %s" $chain $length $changes $chain_latches \
+    [dict get $domain $first] $first $last]
+}
+set report [open $report_file w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+# Hold the chains to the balance and to the number of scan flip-flops
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+set stitched [tcl::mathop::+ {*}$lengths]
+if {$longest - $shortest > 1 || $stitched != [llength $flops]} {
+  utl::error FLW 921 "The chains hold $stitched of [llength $flops] scan flip-flops, $shortest to $longest a chain."
+}
+utl::info FLW 922 "Stitched $stitched scan flip-flops into $chains chains of $shortest to $longest, with $crossings clock domain crossings, $latches lock-up latches and $ties tie cells removed (report [file tail $report_file])."
+
+if {$standalone} {
+  write_db $::env(RESULTS_DIR)/3_place.odb
+}
