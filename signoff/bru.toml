@@ -28,3 +28,39 @@ name = ["dig_*", "prd_*", "rot_*", "ld_*", "ul_*", "reg_*", "rst_n", "cfg_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch where a scan chain passes from cfg_clk to clk"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cfg.request", "u_reg_clk.acknowledge"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cfg.hold_write", "u_reg_cfg.hold_wdata", "u_reg_cfg.hold_addr"]
+to = ["u_reg_clk.access_write", "u_reg_clk.access_wdata", "u_reg_clk.access_addr"]
+reason = "held by the cfg_clk side while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_clk.read_data"]
+to = ["u_reg_cfg.reg_rdata"]
+reason = "held by the clk side while the synchronized acknowledge is high"
