@@ -33,7 +33,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # Model checking of the slot scheduler
 model:

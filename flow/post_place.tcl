@@ -4,6 +4,10 @@
 # The chains go in before the repair below, so that it sees the scan loads.
 source $::env(BRU_FLOW)/scan_stitch.tcl
 
+# Read the constraints again
+# The bound on the lock-up latch's crossing names the latch, which exists only from here on.
+read_sdc $::env(BRU_FLOW)/constraints/bru_func.sdc
+
 # Repair setup again on the legal placement
 # The first pass leaves paths there that a few more sizing changes fix. The changed cells are
 # legalized again.

@@ -22,6 +22,13 @@ sdc = ["flow/constraints/bru_shift.sdc"]
 [power]
 workload = "test=workload"
 
+# Scan ports in function, timed as front-end ports so that a stitched chain end keeps a budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
 # Tester budget on every functional port in scan shift, as the shift SDC sets it
 [[timing.port]]
 name = ["dig_*", "prd_*", "rot_*", "ld_*", "ul_*", "reg_*", "rst_n", "cfg_rst_n", "scan_in*", "scan_out*"]
