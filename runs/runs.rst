@@ -58,5 +58,15 @@ clocks before the tree. The flow runs on 8 threads with a fixed seed. Slacks are
      - not run
      - as place-3
      - :doc:`place`
+   * - place-4, timing fixes in the RTL, chains stitched, constraints read again after stitching
+     - 887bc6a
+     - detailed placement
+     - −0.2
+     - −0.2
+     - −0.33 (slow)
+     - not run
+     - not run
+     - 8,627.8 without taps (58,176 cells)
+     - :doc:`place`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.

@@ -15,32 +15,36 @@ The design is described in `doc/specification.rst` (the plan, with floorplan and
 
 ## Targets and results
 
-Figures come from commit 81002a0 and the runs named in `runs/runs.rst`. The block is not signed off: it has not yet
+Figures come from commit 887bc6a and the runs named in `runs/runs.rst`. The block is not signed off: it has not yet
 been through the clock tree, routing or a whole sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock | 869.5 ps at SS, 0.63 V, 100 C, 5% OCV, 26 ps setup uncertainty | placed setup WNS −24.3 ps (ideal clocks); −177.7 ps at global route | place-3 |
-| Hold | 8 ps uncertainty, also at FF | +22.6 ps at SS; −16.3 ps at FF before the tree | place-3 |
+| Compute clock | 869.5 ps at SS, 0.63 V, 100 C, 5% OCV, 26 ps setup uncertainty | placed setup WNS −0.2 ps, TNS −0.2 ps (ideal clocks, placement parasitics) | place-4 |
+| Hold | 8 ps uncertainty, also at FF | −0.33 ps at SS before the tree; FF not yet measured on place-4 | place-4 |
 | Throughput | each slot completes a step within 1,300 cycles at 16 lanes, L = 512 | step_cycles 1,182 | bench, workload run |
 | Latency, read address to digits | at most 9 cycles | 8 by design, asserted in the RTL on every uncontended beat; all 2,048 amounts walked by `model/schedule.py` | bench, schedule walk |
 | Lanes | 12 to 16 | 16 | `runs/synthesis.rst` |
-| Cells | about 50,000 placed (estimate) | 62,768 at synthesis | `runs/synthesis.rst` |
-| Starting utilization | 46% | 45.9% of the L-shaped core (247.968 x 237.600 um die) | `runs/synthesis.rst` |
-| SLVT share | at most 32% of cells | 4.6% | place-3 |
-| Global-route overflow | zero | 0 on every layer (clock nets not yet routed) | place-3 |
+| Cells | about 50,000 placed (estimate) | 58,176 placed standard cells besides 5,001 taps (56,877 at synthesis) | place-4 |
+| Starting utilization | 46% | 45.9% of the L-shaped core (241.056 x 237.600 um die); the outline is fixed at RTL freeze | place-4 |
+| SLVT share | at most 32% of cells | 3.2% | place-4 |
+| Global-route overflow | zero | 0 on every layer on place-3 (clock nets not yet routed); not read on place-4 | place-3 |
 | Static IR drop | within 3% per rail, each macro at 5 mW | not run | |
 | Setup and hold in every mode after routing, DRC, LVS | sign-off | not run | |
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the access schedule walk over all 2,048 amounts, two Murphi models
-of the slot scheduler, the full RTL, the top-level bench (twelve runs, passing under `signoff`), coverage and
-mutants, the four-state check, constraints by mode, the floorplan and placement with the CI checks.
+of the slot scheduler, the full RTL, the top-level bench (twelve runs, passing under `signoff`), coverage (99.6% of
+lines, 99.0% of branches) and mutants (28 of 30, 20 of 20 in control logic), the four-state check, constraints by
+mode, the floorplan, scan swap and stitching by location (16 chains of 742 or 743), and placement with the CI checks.
 
-Open: scan stitching and the shift simulation, the clock tree, routing, fill and GDS, the LEF abstract and the other
-hand-off views, power and IR drop, and the whole sign-off run. Each open item is in `signoff/pending` once the
-whole run has measured it.
+Open: the shift simulation on the final netlist (it passes on the stitched placed database of its own run), the
+clock tree, routing, fill and GDS, the LEF abstract and the other hand-off views, power and IR drop, RTL freeze, and
+the whole sign-off run. `signoff/pending` lists every sign-off check that waits for the routed database. Two
+mutants survive. One holds a read register's clock-gate enable at 1, so the register also loads on cycles without a
+read, whose data nothing uses. The other holds the advance term of the stage X data gate at 1, which the issue rule
+already implies whenever a rotation beat is in the read registers (an RTL assertion checks this in every run).
 
 ## Tools
 
@@ -54,7 +58,8 @@ with pytest. `make model` also needs Debian's `rumur`. The ASAP7 platform is use
 |---|---|
 | `make ci` | the test command: unit benches, model tests, four-state check, sign-off of lock, design, bench and mutants, the flow through placement with its checks, the early sign-off and the floorplan check |
 | `make bench` | `signoff run signoff/bru.toml --only lock,design,bench` |
-| `make place` | synthesis, floorplan and placement into `build/flow` (each stage is redone only when its inputs change) |
+| `make place` | synthesis, floorplan, placement and scan stitching into `build/flow` (each stage is redone only when its inputs change) |
+| `bash tests/scan/run.sh DATABASE` | the scan shift simulation through every chain of a stitched database or netlist |
 | `make model` | the Murphi models, outside CI (about four minutes) |
 
 The test command is `make ci`.
