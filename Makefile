@@ -8,10 +8,10 @@ SIGNOFF_CONFIG := signoff/bru.toml
 
 -include flow/flow.mk
 
-.PHONY: help ci test unit model-test xcheck bench mutants model ci-place
+.PHONY: help ci test unit model-test xcheck bench mutants model ci-place scan-shift
 
 help:
-	@echo "make ci          what CI runs: unit and model tests, bench and mutants, flow to placement, early sign-off, floorplan check"
+	@echo "make ci          what CI runs: unit and model tests, bench, coverage and mutants, flow to placement with its checks, scan shift"
 	@echo "make bench       signoff lock, design and bench"
 	@echo "make model       Murphi models of the slot scheduler (outside CI)"
 	@echo "make place       synthesis, floorplan and placement"
@@ -43,4 +43,8 @@ model:
 ci-place:
 	bash flow/ci_place.sh
 
-ci: test mutants ci-place
+# Scan shift through every chain of the stitched placement
+scan-shift:
+	bash tests/scan/run.sh build/flow/results/asap7/bru/base/3_place.odb
+
+ci: test mutants ci-place scan-shift

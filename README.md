@@ -56,7 +56,7 @@ with pytest. `make model` also needs Debian's `rumur`. The ASAP7 platform is use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit benches, model tests, four-state check, sign-off of lock, design, bench and mutants, the flow through placement with its checks, the early sign-off and the floorplan check |
+| `make ci` | the test command: unit benches, model tests, four-state check, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, the early sign-off, the floorplan check and the scan shift simulation |
 | `make bench` | `signoff run signoff/bru.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, placement and scan stitching into `build/flow` (each stage is redone only when its inputs change) |
 | `bash tests/scan/run.sh DATABASE` | the scan shift simulation through every chain of a stitched database or netlist |
