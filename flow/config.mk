@@ -55,5 +55,32 @@ export POST_DETAIL_PLACE_TCL = $(BRU_FLOW)/post_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Clock tree
+# Timing is repaired in the hook after the tree, with the constraints read again, because the port
+# budgets follow the tree's mean arrival. SDC_FILE is unset by then, so the hook reads them by
+# BRU_SDC_FILE. One BUFx12 type keeps every level's delay alike, and the clusters of 20 registers
+# within 40 um hold the clock-pin slew well under the kit's 60 ps.
+export PRE_CTS_TCL = $(BRU_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(BRU_FLOW)/post_cts.tcl
+export BRU_SDC_FILE = $(BRU_FLOW)/constraints/bru_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+
+# Repair margins, in ps
+# The macro inputs need 50 ps of hold, which the Liberty view states, so the flow's own margin only
+# covers the difference between the flow's estimate and sign-off's extraction.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(BRU_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BRU_FLOW)/post_global_route.tcl
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 40
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(BRU_FLOW)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(BRU_FLOW)/post_final_report.tcl

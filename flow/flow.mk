@@ -46,3 +46,69 @@ place: floorplan
 images: place
 	xvfb-run -a -s "-screen 0 1400x1400x24" $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/images.tcl OR_ARGS=-gui \
 	  RUN_LOG_NAME_STEM=3_place_images
+
+# Stages after placement
+# FLOW_START names the first stage to run (cts, global_route, route or finish). A build whose earlier
+# stages were copied, or whose config.mk changed after them, resumes there without running them
+# again, while each stage still hashes the stamp of the stage before.
+FLOW_START ?= synth
+FLOW_LATER = $(wordlist $(1),5,cts global_route route finish)
+FLOW_CTS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,1)),,place)
+FLOW_GRT_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,2)),,cts)
+FLOW_ROUTE_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,3)),,global_route)
+FLOW_FINISH_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,4)),,route)
+
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha256 $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
+  $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
+FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha256 $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/post_global_route.tcl \
+  $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/config.mk
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route.sha256 $(FLOW_DIR)/config.mk
+FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/pre_final_report.tcl \
+  $(FLOW_DIR)/post_final_report.tcl $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config.mk
+
+.PHONY: cts global_route route finish
+
+cts: $(FLOW_CTS_AFTER)
+	$(STAGE) cts $(FLOW_RESULTS)/4_cts.odb $(FLOW_CTS_INPUTS) -- \
+	  $(ORFS) do-cts
+
+global_route: $(FLOW_GRT_AFTER)
+	$(STAGE) global_route $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_GRT_INPUTS) -- \
+	  $(ORFS) do-5_1_grt
+
+route: $(FLOW_ROUTE_AFTER)
+	$(STAGE) route $(FLOW_RESULTS)/5_route.odb $(FLOW_ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: $(FLOW_FINISH_AFTER)
+	$(STAGE) finish $(FLOW_RESULTS)/bru.lef $(FLOW_FINISH_INPUTS) -- \
+	  sh -c '$(ORFS) do-finish && $(ORFS) do-gds \
+	  && $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=6_abstract'
+
+# Stage reports and pictures
+# FLOW_REPORT_STAGE names the database (4_cts, 5_1_grt or 6_final), read at one corner a session.
+FLOW_REPORT_STAGE ?= 4_cts
+FLOW_REPORT_MODE ?= func
+
+.PHONY: stage_report route_images
+
+stage_report:
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl BRU_STAGE=$(FLOW_REPORT_STAGE) \
+	    BRU_MODE=$(FLOW_REPORT_MODE) RUN_LOG_NAME_STEM=report_$(FLOW_REPORT_STAGE)_$(FLOW_REPORT_MODE)_$$corner || exit 1; \
+	done
+
+route_images:
+	xvfb-run -a -s "-screen 0 1400x1400x24" $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/images_route.tcl OR_ARGS=-gui \
+	  BRU_STAGE=$(FLOW_REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=5_1_grt_images
+
+# Figures kept from the final run: SLVT share, clock insertion and skew, worst slack of each rotator
+# stage and the global-route congestion over the rotator and crossbar
+FLOW_FIGURES_STAGE ?= 6_final
+
+.PHONY: figures
+
+figures:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_figures.tcl RUN_LOG_NAME_STEM=figures \
+	  BRU_FIGURES_DB=$(FLOW_RESULTS)/$(FLOW_FIGURES_STAGE).odb BRU_FIGURES_DIR=$(FLOW_BUILD)/figures
