@@ -68,5 +68,25 @@ clocks before the tree. The flow runs on 8 threads with a fixed seed. Slacks are
      - not run
      - 8,627.8 without taps (58,176 cells)
      - :doc:`place`
+   * - route-1, clock tree
+     - 887bc6a RTL, b660dab hooks
+     - clock tree
+     - −54.1
+     - −86.8
+     - +10.8 (slow), −4.8 (fast)
+     - not run
+     - not run
+     - 69,724 cells
+     - :doc:`cts_grt`
+   * - route-1, global route with repair
+     - as above
+     - global route (database lost to a hook fault)
+     - −101.3
+     - −266.6
+     - +5.9
+     - 0 on every layer
+     - not run
+     - about 74,950 cells
+     - :doc:`cts_grt`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.

@@ -20,7 +20,7 @@ been through the clock tree, routing or a whole sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock | 869.5 ps at SS, 0.63 V, 100 C, 5% OCV, 26 ps setup uncertainty | placed setup WNS −0.2 ps, TNS −0.2 ps (ideal clocks, placement parasitics) | place-4 |
+| Compute clock | 869.5 ps at SS, 0.63 V, 100 C, 5% OCV, 26 ps setup uncertainty | placed setup WNS −0.2 ps, TNS −0.2 ps (ideal clocks, placement parasitics); −54.1 ps after the clock tree and −101.3 ps after global route with repair | place-4, route-1 |
 | Hold | 8 ps uncertainty, also at FF | −0.33 ps at SS before the tree; FF not yet measured on place-4 | place-4 |
 | Throughput | each slot completes a step within 1,300 cycles at 16 lanes, L = 512 | step_cycles 1,182 | bench, workload run |
 | Latency, read address to digits | at most 9 cycles | 8 by design, asserted in the RTL on every uncontended beat; all 2,048 amounts walked by `model/schedule.py` | bench, schedule walk |
@@ -28,7 +28,8 @@ been through the clock tree, routing or a whole sign-off run.
 | Cells | about 50,000 placed (estimate) | 58,176 placed standard cells besides 5,001 taps (56,877 at synthesis) | place-4 |
 | Starting utilization | 46% | 45.9% of the L-shaped core (241.056 x 237.600 um die); the outline is fixed at RTL freeze | place-4 |
 | SLVT share | at most 32% of cells | 3.2% | place-4 |
-| Global-route overflow | zero | 0 on every layer on place-3 (clock nets not yet routed); not read on place-4 | place-3 |
+| Global-route overflow | zero, also over the rotator and crossbar | 0 on every layer, and 0 over the rotator and crossbar region | route-1 |
+| Worst slack of each rotator stage | kept from the final run | after the tree, with global-route parasitics: X +9.2, L +4.5, R −66.4, D −6.6, O −7.0 ps | route-1 |
 | Static IR drop | within 3% per rail, each macro at 5 mW | not run | |
 | Setup and hold in every mode after routing, DRC, LVS | sign-off | not run | |
 
@@ -40,7 +41,8 @@ lines, 99.0% of branches) and mutants (28 of 30, 20 of 20 in control logic), the
 mode, the floorplan, scan swap and stitching by location (16 chains of 742 or 743), and placement with the CI checks.
 
 Open: the shift simulation on the final netlist (it passes on the stitched placed database of its own run), the
-clock tree, routing, fill and GDS, the LEF abstract and the other hand-off views, power and IR drop, RTL freeze, and
+clock tree (built, with 273 ps of clk skew at the slow corner and a clock slew not yet measured), timing after
+global route, detailed routing, fill and GDS, the LEF abstract and the other hand-off views, power and IR drop, RTL freeze, and
 the whole sign-off run. `signoff/pending` lists every sign-off check that waits for the routed database. Two
 mutants survive. One holds a read register's clock-gate enable at 1, so the register also loads on cycles without a
 read, whose data nothing uses. The other holds the advance term of the stage X data gate at 1, which the issue rule
