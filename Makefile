@@ -8,13 +8,14 @@ SIGNOFF_CONFIG := signoff/bru.toml
 
 -include flow/flow.mk
 
-.PHONY: help ci test unit model-test xcheck bench mutants model ci-place scan-shift
+.PHONY: help ci test unit model-test xcheck bench mutants model ci-place scan-shift signoff
 
 help:
 	@echo "make ci          what CI runs: unit and model tests, bench, coverage and mutants, flow to placement with its checks, scan shift"
 	@echo "make bench       signoff lock, design and bench"
 	@echo "make model       Murphi models of the slot scheduler (outside CI)"
 	@echo "make place       synthesis, floorplan and placement"
+	@echo "make signoff     the whole flow to GDS, the project's own checks on it, then signoff (hours)"
 
 # Tests of the project's own
 test: unit model-test xcheck
@@ -48,3 +49,17 @@ scan-shift:
 	bash tests/scan/run.sh build/flow/results/asap7/bru/base/3_place.odb
 
 ci: test mutants ci-place scan-shift
+
+# Whole sign-off from a clean checkout
+# Every own check runs even when an earlier one fails, and the target fails if any did.
+FINAL_DB := build/flow/results/asap7/bru/base/6_final.odb
+
+signoff: finish
+	status=0; \
+	bash tests/xcheck/run.sh || status=1; \
+	bash tests/scan/run.sh $(FINAL_DB) || status=1; \
+	openroad -python -exit flow/check_floorplan.py $(FINAL_DB) build/flow/floorplan/floorplan.json flow/config.mk || status=1; \
+	$(MAKE) -f flow/flow.mk figures || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/bru || status=1; \
+	exit $$status
+

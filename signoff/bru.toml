@@ -20,7 +20,7 @@ name = "shift"
 sdc = ["flow/constraints/bru_shift.sdc"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # Scan ports in function, timed as front-end ports so that a stitched chain end keeps a budget
 [[timing.port]]
