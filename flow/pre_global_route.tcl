@@ -1,8 +1,12 @@
 # Global route hook
 
-# Keep signals and clocks on M2 to M7
-# M8 and M9 carry the power mesh only.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Keep signals on M2 to M7 and clocks on M4 to M7
+# M8 and M9 carry the power mesh only. The tree is built against an M5 wire estimate (pre_cts.tcl),
+# and a clock net routed on M2 and M3 (46 and 36 ohm/um against M5's 19) missed it: on the first
+# clock tree (runs/cts_grt.rst) one gated trunk of 11 leaf buffers over 100 um reached a slew of
+# 300 ps and clocked stage L 140 ps after stage R. With clocks on M4 to M7 the same tree gave stage R
+# -42.9 ps in place of -90.4 ps before repair.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Leave room on the lower layers
 # M2 and M3 carry the pin access of the dense band, so they are derated more than the upper layers.
