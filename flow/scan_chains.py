@@ -7,14 +7,18 @@ import sys
 # Height of a serpentine band, eight placement rows
 BAND_UM = 2.16
 
+# Length of a segment of a strip, in which the flip-flops of one clock gate are chained together
+SEGMENT_UM = 30.0
+
 
 class Item:
     """Flip-flops that must stay together in one chain, in this order."""
 
-    def __init__(self, names, x, y, domain):
+    def __init__(self, names, x, y, domain, gate):
         self.names = names
         self.position = (x, y)
         self.domain = domain
+        self.gate = gate
 
 
 def parse_arguments():
@@ -35,16 +39,16 @@ def read_table(path):
         elif fields[0] == "port":
             ports[int(fields[1])] = float(fields[2])
         elif fields[0] == "flop":
-            name, x, y, domain, successor = fields[1:]
-            flops[name] = (float(x), float(y), domain, None if successor == "-" else successor)
+            name, x, y, domain, gate, successor = fields[1:]
+            flops[name] = (float(x), float(y), domain, gate, None if successor == "-" else successor)
     return chains, ports, flops
 
 
 def group_items(flops):
     # Keep each synchronizer first stage right ahead of its second, so that no chain ends on it
-    leading = {successor: name for name, (_, _, _, successor) in flops.items() if successor}
+    leading = {successor: name for name, (_, _, _, _, successor) in flops.items() if successor}
     items = []
-    for name, (x, y, domain, successor) in flops.items():
+    for name, (x, y, domain, gate, successor) in flops.items():
         if successor:
             continue
         names = [name]
@@ -53,7 +57,7 @@ def group_items(flops):
             if flops[first][2] != domain:
                 sys.exit(f"scan_chains: {first} and {name} are clocked from {flops[first][2]} and {domain}")
             names.insert(0, first)
-        items.append(Item(names, x, y, domain))
+        items.append(Item(names, x, y, domain, gate))
     return items
 
 
@@ -101,6 +105,30 @@ def sweep(items, along, forward):
     return order
 
 
+def by_gate(items, forward):
+    # Run along a half strip segment by segment; in each segment chain the flip-flops of one clock
+    # gate after another, turning back between gates, so that a link changes subtree only between
+    # gates rather than at every neighbour of another gate.
+    segments = collections.defaultdict(list)
+    for item in items:
+        segments[int(item.position[1] // SEGMENT_UM)].append(item)
+    order = []
+    direction = forward
+    for segment in sorted(segments, reverse=not forward):
+        gates = collections.defaultdict(list)
+        for item in segments[segment]:
+            gates[item.gate].append(item)
+        mean_y = {gate: sum(item.position[1] for item in members) / len(members) for gate, members in gates.items()}
+        for gate in sorted(gates, key=lambda name: (mean_y[name], name), reverse=not forward):
+            order += sweep(gates[gate], 1, direction)
+            direction = not direction
+    return order
+
+
+def gate_changes(order):
+    return sum(1 for before, after in zip(order, order[1:]) if before.gate != after.gate)
+
+
 def main():
     arguments = parse_arguments()
     chains, ports, flops = read_table(arguments.flops)
@@ -143,7 +171,12 @@ def main():
     bodies = []
     for strip in strips:
         west, east = split(strip, [weight(strip) // 2, weight(strip) - weight(strip) // 2], west_to_east)
-        bodies.append(sweep(west, 1, True) + sweep(east, 1, False))
+        bodies.append(by_gate(west, True) + by_gate(east, False))
+    changes = sum(gate_changes(body) for body in bodies)
+    plain = 0
+    for strip in strips:
+        west, east = split(strip, [weight(strip) // 2, weight(strip) - weight(strip) // 2], west_to_east)
+        plain += gate_changes(sweep(west, 1, True) + sweep(east, 1, False))
 
     # Number the strips as the scan inputs lie along the edge
     chain_of_strip = sorted(ports, key=lambda chain: ports[chain])
@@ -153,7 +186,8 @@ def main():
                 for name in item.names:
                     output.write(f"{chain_of_strip[strip]}\t{name}\n")
     print(f"scan_chains: {total} flip-flops in {chains} chains of {min(sizes)} to {max(sizes)}, "
-          f"{len(heads)} of them headed by the flip-flops of another clock")
+          f"{len(heads)} of them headed by the flip-flops of another clock, "
+          f"{changes} links between clock gates ({plain} in a plain serpentine)")
 
 
 if __name__ == "__main__":

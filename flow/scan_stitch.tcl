@@ -37,6 +37,29 @@ proc clock_port {iterm} {
   utl::error FLW 912 "[[$iterm getInst] getName] has no clock from a port."
 }
 
+# Name the clock gate nearest a clock pin, or "-" for a register clocked straight from the port
+# Registers behind one gate sit on one subtree of the clock tree, so a link between two of them has
+# little skew, while a link between two gates' subtrees needs hold buffers.
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return -
+}
+
 # Find the flip-flop that a synchronizer first stage feeds, through buffers and inverters
 proc next_stage {inst} {
   set found {}
@@ -127,7 +150,8 @@ foreach inst $flops {
   }
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  puts $stream [join [list flop [$inst getName] $x $y [dict get $domain [$inst getName]] $successor] \t]
+  set gate [clock_gate [$inst findITerm CLK]]
+  puts $stream [join [list flop [$inst getName] $x $y [dict get $domain [$inst getName]] $gate $successor] \t]
 }
 close $stream
 
