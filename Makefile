@@ -56,6 +56,7 @@ FINAL_DB := build/flow/results/asap7/bru/base/6_final.odb
 
 signoff: finish
 	status=0; \
+	$(MAKE) --no-print-directory views FLOW_START=views || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
 	bash tests/scan/run.sh $(FINAL_DB) || status=1; \
 	openroad -python -exit flow/check_floorplan.py $(FINAL_DB) build/flow/floorplan/floorplan.json flow/config.mk || status=1; \

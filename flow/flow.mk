@@ -48,25 +48,31 @@ images: place
 	  RUN_LOG_NAME_STEM=3_place_images
 
 # Stages after placement
-# FLOW_START names the first stage to run (cts, global_route, route or finish). A build whose earlier
+# FLOW_START names the first stage to run (cts, global_route, route, eco, finish or views). A build whose earlier
 # stages were copied, or whose config.mk changed after them, resumes there without running them
 # again, while each stage still hashes the stamp of the stage before.
 FLOW_START ?= synth
-FLOW_LATER = $(wordlist $(1),5,cts global_route route finish)
+FLOW_LATER = $(wordlist $(1),7,cts global_route route eco finish views)
 FLOW_CTS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,1)),,place)
 FLOW_GRT_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,2)),,cts)
 FLOW_ROUTE_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,3)),,global_route)
-FLOW_FINISH_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,4)),,route)
+FLOW_ECO_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,4)),,route)
+FLOW_FINISH_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,5)),,eco)
+FLOW_VIEWS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,6)),,finish)
 
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha256 $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
   $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha256 $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/post_global_route.tcl \
   $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/config.mk
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route.sha256 $(FLOW_DIR)/config.mk
-FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/pre_final_report.tcl \
+FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
+  $(FLOW_DIR)/config.mk
+FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha256 $(FLOW_DIR)/pre_final_report.tcl \
   $(FLOW_DIR)/post_final_report.tcl $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config.mk
+FLOW_VIEWS_INPUTS = $(FLOW_STAMPS)/finish.sha256 $(FLOW_DIR)/timing_model.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
+  $(FLOW_DIR)/config.mk
 
-.PHONY: cts global_route route finish
+.PHONY: cts global_route route eco finish views
 
 cts: $(FLOW_CTS_AFTER)
 	$(STAGE) cts $(FLOW_RESULTS)/4_cts.odb $(FLOW_CTS_INPUTS) -- \
@@ -80,17 +86,28 @@ route: $(FLOW_ROUTE_AFTER)
 	$(STAGE) route $(FLOW_RESULTS)/5_route.odb $(FLOW_ROUTE_INPUTS) -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Timing ECO on the routed database, which writes the 5_route.odb that finish reads
+eco: $(FLOW_ECO_AFTER)
+	$(STAGE) eco $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_INPUTS) -- \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 finish: $(FLOW_FINISH_AFTER)
 	$(STAGE) finish $(FLOW_RESULTS)/bru.lef $(FLOW_FINISH_INPUTS) -- \
 	  sh -c '$(ORFS) do-finish && $(ORFS) do-gds \
 	  && $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=6_abstract'
+
+# Hand-off timing views: a Liberty model of the routed block at each corner, one corner a session
+views: $(FLOW_VIEWS_AFTER)
+	$(STAGE) views $(FLOW_RESULTS)/bru_fast.lib $(FLOW_VIEWS_INPUTS) -- \
+	  sh -c '$(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/timing_model.tcl RUN_LOG_NAME_STEM=6_model_slow \
+	  && $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_DIR)/timing_model.tcl RUN_LOG_NAME_STEM=6_model_fast'
 
 # Stage reports and pictures
 # FLOW_REPORT_STAGE names the database (4_cts, 5_1_grt or 6_final), read at one corner a session.
 FLOW_REPORT_STAGE ?= 4_cts
 FLOW_REPORT_MODE ?= func
 
-.PHONY: stage_report route_images
+.PHONY: stage_report route_images final_images
 
 stage_report:
 	for corner in slow fast; do \
@@ -102,6 +119,10 @@ route_images:
 	xvfb-run -a -s "-screen 0 1400x1400x24" $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/images_route.tcl OR_ARGS=-gui \
 	  BRU_STAGE=$(FLOW_REPORT_STAGE) \
 	  RUN_LOG_NAME_STEM=5_1_grt_images
+
+final_images:
+	xvfb-run -a -s "-screen 0 1400x1400x24" $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/images_final.tcl OR_ARGS=-gui \
+	  RUN_LOG_NAME_STEM=6_final_images
 
 # Figures kept from the final run: SLVT share, clock insertion and skew, worst slack of each rotator
 # stage and the global-route congestion over the rotator and crossbar
