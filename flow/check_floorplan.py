@@ -104,7 +104,8 @@ def main():
         / 2 / dbu**2
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
-    cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+    # Fill cells are left out of the placed utilization, so that a filled database reads as a placed one
+    cells = [inst for inst in insts if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu**2
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu**2
     first = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core_area

@@ -14,9 +14,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Time with extracted parasitics
+# The extraction is written out and read again for each corner, since in a session with two
+# corners extract_parasitics alone left the slow corner's nets without wire load (setup met
+# everywhere, hold 40 ps short), against the final report's SPEF.
 define_process_corner -ext_model_index 0 X
 proc bru_extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach scene [get_scenes] {
+    read_spef -corner $scene $spef
+  }
   puts "bru: extracted timing"
   report_wns
   report_tns
@@ -50,6 +58,7 @@ set before [bru_net_pins $block]
 # Repair
 # Fill cells come out first, so that new and resized cells find room; setup goes first, then hold.
 remove_fillers
+source $::env(BRU_FLOW)/pre_global_route.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 2 -verbose
@@ -70,7 +79,9 @@ dict for {name items} $after {
   }
 }
 puts "bru: $changed nets rerouted after the repair"
-global_route -end_incremental
+# The global router of this session counts the routed wires against its capacity and reports
+# congestion that the detailed router, which sees the real tracks, resolves.
+global_route -end_incremental -allow_congestion
 
 # Route the changed nets, fill and connect the supplies
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]

@@ -89,9 +89,10 @@ sources=(tests/scan/scan_tb.sv "$netlist" "$out/cells.v" tests/scan/clock_gate.v
 status=0
 case $simulator in
   verilator)
-    # The clock gates and the lock-up latches are latches on purpose.
+    # The clock gates and the lock-up latches are latches on purpose. The clock tree's dummy loads
+    # (clkload*) leave their outputs open on purpose too.
     echo "build: verilator --binary --timing"
-    if ! verilator --binary --timing -j "$threads" -Wno-LATCH --top-module scan_tb --Mdir "$out/verilator" \
+    if ! verilator --binary --timing -j "$threads" -Wno-LATCH -Wno-PINMISSING --top-module scan_tb --Mdir "$out/verilator" \
         -o scan_sim "${sources[@]}" >"$out/build.log" 2>&1; then
       grep -E '^%(Error|Warning)' "$out/build.log" | head -20 || true
       fail "build (log $out/build.log)"
