@@ -142,22 +142,20 @@ module bru_update (
   assign select_half = m_valid ? m_half : unload_m_macro[2];
 
   for (genvar i = 0; i < 4; i++) begin : gen_word
+    // Register the select once a macro pair
+    // Each pair sits in its own channel, so one copy drives only its own 128 bits. The
+    // copies are equal, so keep is set on the flip-flop, which synthesis would otherwise
+    // merge (keep on the variable alone does not stop that).
+    (* keep *) logic select_half_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      select_half_q <= select_half;
+    end
+
+    assign selected[i] = select_half_q ? read_data[4 + i] : read_data[i];
+
+    // Add the products, one 32-bit adder a lane
     for (genvar j = 0; j < 4; j++) begin : gen_lane
-      // Register the select once a lane
-      // One copy drives only the 32 selects of its own adder, which sits beside the read
-      // registers of its macro pair. With one copy a pair, the buffer tree of its 128 selects
-      // set the update's worst path after global route. The copies are equal, so keep is set
-      // on the flip-flop, which synthesis would otherwise merge (keep on the variable alone
-      // does not stop that).
-      (* keep *) logic select_half_q;
-
-      (* keep *) always_ff @(posedge clk) begin
-        select_half_q <= select_half;
-      end
-
-      assign selected[i][32 * j +: 32] = select_half_q ? read_data[4 + i][32 * j +: 32] : read_data[i][32 * j +: 32];
-
-      // Add the products, one 32-bit adder a lane
       assign write_sum[i][32 * j +: 32] = selected[i][32 * j +: 32] + x_product[32 * (4 * i + j) +: 32];
     end
   end
