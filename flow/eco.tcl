@@ -1,9 +1,14 @@
 # Timing ECO on the routed database
 # Reads the routed and filled database of the route stage, times it with parasitics extracted from
-# its wires at each corner, repairs the setup and hold misses that remain, legalizes the changed
-# cells, and reroutes only the nets whose pins were added, removed, resized or moved. The result is
-# written as 5_route.odb, which the finish stage reads; the route stage's own copy stays in
-# 5_3_fillcell.odb, so that the ECO always starts from it.
+# its wires at each corner, and repairs what remains by threshold-voltage swaps alone: hold by a
+# slower cell on the path, setup by faster cells on the path, and slew by a faster driver. A swap between L, R and SL keeps the cell's outline and pins, so no cell moves and no
+# wire changes. The result is written as 5_route.odb, which the finish stage reads; the route
+# stage's own copy stays in 5_3_fillcell.odb, so that the ECO always starts from it.
+#
+# An ECO that reroutes was tried first: the detailed router, given the incremental global route of
+# this session, reported about 945,000 markers over the whole block and was stopped. Repairs that
+# need new cells or wires (buffers on slow nets, the clock leaves, the scan inputs) are left to the
+# stages before routing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -12,91 +17,253 @@ read_sdc $::env(BRU_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Time with extracted parasitics
 # The extraction is written out and read again for each corner, since in a session with two
 # corners extract_parasitics alone left the slow corner's nets without wire load (setup met
 # everywhere, hold 40 ps short), against the final report's SPEF.
 define_process_corner -ext_model_index 0 X
-proc bru_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/5_4_eco.spef
-  write_spef $spef
-  foreach scene [get_scenes] {
-    read_spef -corner $scene $spef
-  }
-  puts "bru: extracted timing"
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+write_spef $spef
+foreach scene [get_scenes] {
+  read_spef -corner $scene $spef
+}
+
+# Time the whole block again after swaps
+# Path searches on the incrementally updated graph stopped on a stale timing arc after swaps.
+proc bru_retime {} {
+  sta::delays_invalid
+  sta::find_timing_cmd 1
+}
+
+proc bru_report {title} {
+  bru_retime
+  puts "bru: $title"
   report_wns
   report_tns
   report_worst_slack -min
-  foreach scene [get_scenes] {
-    report_checks -scenes $scene -path_delay max -group_path_count 1 -format end
-    report_checks -scenes $scene -path_delay min -group_path_count 1 -format end
-  }
+  report_tns -min
+  report_check_types -max_slew -violators
 }
-bru_extract
+bru_report "before the ECO"
 
-# Record each net's pins and their places
-proc bru_net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
+# Count the threshold swaps by the masters before and after
+proc bru_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+set before [bru_masters $block]
+
+# Swap a cell (a timing object) to another threshold voltage of the same cell, if that master exists
+proc bru_swap {cell flavor} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem old]} {
+    return 0
+  }
+  if {$old eq $flavor} {
+    return 0
+  }
+  if {[[ord::get_db] findMaster $stem$flavor] eq "NULL"} {
+    return 0
+  }
+  replace_cell $cell $stem$flavor
+  return 1
+}
+
+# Leave the clock tree's cells and the clock gates alone
+proc bru_skip {cell} {
+  set name [get_full_name $cell]
+  return [expr {[regexp {^(clkbuf|clkload|delaybuf)} $name] || [string match ICG* [get_property $cell ref_name]]}]
+}
+
+# Hold: give the cell that drives each failing endpoint a slower threshold, where its setup slack
+# allows (SL goes to L, L to R), or else the cell before it on its first input
+# The failing endpoints are read from the end-format report: in this session, expanding a hold path
+# into its cells stopped the timer (signal 7 in PathExpanded::expand, before any swap).
+proc bru_hold_endpoints {} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -group_path_count 1000 -slack_max 0 -format end
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match *VIOLATED* $line]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      if {$pin ne ""} {
+        lappend pins $pin
+      }
     }
-    set items {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
-      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $items]
   }
   return $pins
 }
-set before [bru_net_pins $block]
+proc bru_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return $driver
+}
+set slower {SL L L R}
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  bru_retime
+  set ends [bru_hold_endpoints]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set chosen {}
+  foreach end $ends {
+    set pin [bru_driver $end]
+    for {set level 0} {$level < 2 && $pin ne ""} {incr level} {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [bru_skip $cell]} {
+        break
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack >= 25.0 && [regexp {_(L|SL)$} [get_property $cell ref_name] -> flavor]} {
+        dict set chosen [get_full_name $cell] [list $cell [dict get $slower $flavor]]
+        break
+      }
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+      set pin [expr {[llength $inputs] > 0 ? [bru_driver [lindex $inputs 0]] : ""}]
+    }
+  }
+  set done 0
+  foreach choice [dict values $chosen] {
+    incr done [bru_swap {*}$choice]
+  }
+  incr hold_swaps $done
+  puts "bru: hold round $round, [llength $ends] failing endpoints, $done cells swapped slower"
+  if {$done == 0} {
+    break
+  }
+}
 
-# Repair
-# Fill cells come out first, so that new and resized cells find room; setup goes first, then hold.
-remove_fillers
-source $::env(BRU_FLOW)/pre_global_route.tcl
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 2 -verbose
-detailed_placement
-check_placement -verbose
+# Setup: swap the cells of each failing path to SL
+# The resizer is not used here: its threshold swap on this database stopped in the global router's
+# callback (signal 11 in GlobalRouter::addDirtyNet), since its parasitics come from global routes.
+proc bru_fix_setup {title} {
+  set swaps 0
+  for {set round 1} {$round <= 4} {incr round} {
+    bru_retime
+    set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
+    }
+    # Read every path before the first swap, which leaves the paths found stale
+    set cells {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && ![bru_skip $cell]} {
+          dict set cells [get_full_name $cell] $cell
+        }
+      }
+    }
+    set done 0
+    foreach cell [dict values $cells] {
+      incr done [bru_swap $cell SL]
+    }
+    puts "bru: $title round $round, [llength $ends] failing endpoints, $done cells swapped to SL"
+    incr swaps $done
+    if {$done == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+set setup_swaps [bru_fix_setup setup]
 
-# Take the wires off every net whose pins changed
-set after [bru_net_pins $block]
+# Slew: swap the driver of each net over its limit to SL
+proc bru_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -quiet -of_objects $driver]
+      if {$cell ne ""} {
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+set slew_swaps 0
+bru_retime
+foreach driver [bru_slew_drivers] {
+  incr slew_swaps [bru_swap $driver SL]
+}
+puts "bru: $slew_swaps slew drivers swapped to SL"
+
+# Setup again, in case a hold swap took a path below zero
+incr setup_swaps [bru_fix_setup "setup again"]
+
+# Report the swaps and the result
 set changed 0
-dict for {name items} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $items} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+dict for {name master} [bru_masters $block] {
+  if {![dict exists $before $name]} {
+    utl::error FLW 931 "The ECO added $name, which it must not."
+  }
+  if {[dict get $before $name] ne $master} {
+    set old [$db findMaster [dict get $before $name]]
+    set new [$db findMaster $master]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      utl::error FLW 933 "The ECO changed the outline of $name ([$old getName] to [$new getName])."
     }
     incr changed
   }
 }
-puts "bru: $changed nets rerouted after the repair"
-# The global router of this session counts the routed wires against its capacity and reports
-# congestion that the detailed router, which sees the real tracks, resolves.
-global_route -end_incremental -allow_congestion
-
-# Route the changed nets, fill and connect the supplies
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
+if {[dict size [bru_masters $block]] != [dict size $before]} {
+  utl::error FLW 932 "The ECO changed the number of instances."
 }
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+puts "bru: $changed cells swapped in all ($setup_swaps for setup, $slew_swaps for slew, $hold_swaps for hold), no cell added or moved"
+bru_report "after the ECO"
+foreach scene [get_scenes] {
+  report_checks -scenes $scene -path_delay max -group_path_count 1 -format end
 }
-detailed_route {*}$route_args
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 
-# Time the result
-bru_extract
+# Narrow the power grid's via stacks from M5 to M8
+# pdngen stacks V5, V6 and V7 over the whole 1.6 um width of each M8 strap, 20 and 21 cuts high,
+# which leaves M6 and M7 pads 1.6 um high: the deck's M6.W.2 (M6 at most 640 nm wide across its
+# direction) and V7.M7.EN.1 (V7 enclosed by M7 on two opposite sides) failed on full-2's GDS (237
+# markers in the windows checked). Seven rows of cuts, with M7 enclosing V7 by 11 nm, keep every pad
+# under 640 nm and still join each M5 strap to each M8 strap it crosses. The change only removes
+# metal from the supply nets.
+set narrowed {}
+foreach via [$block getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  set bottom [[$params getBottomLayer] getName]
+  if {$bottom ni {M5 M6 M7} || [$params getNumCutRows] <= 7} {
+    continue
+  }
+  $params setNumCutRows 7
+  if {$bottom eq "M7"} {
+    $params setYBottomEnclosure 11
+  }
+  $via setViaParams $params
+  lappend narrowed [$via getName]
+}
+puts "bru: power grid vias narrowed to 7 rows: $narrowed"
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -92,3 +92,11 @@ set_false_path -hold -from $to_compute -to [get_clocks clk]
 set to_configuration [get_cells {u_reg_clk.read_data*}]
 set_max_delay 869.5 -ignore_clock_latency -from $to_configuration -to [get_clocks cfg_clk]
 set_false_path -hold -from $to_configuration -to [get_clocks cfg_clk]
+
+# Reset synchronizer inputs
+# In shift scan_en is 1 at every scan flip-flop, the reset synchronizers' first stages among them.
+# The cell's next-state function in its Liberty view, (!D & !SE) | (!D & !SI) | (SE & !SI), is !SI
+# whatever D is when SE is 1, so nothing on the resets' paths to those D pins is captured here, and
+# they get no hold check. Their setup keeps the tester's 2 ns budget above.
+set reset_first_stages [get_pins {u_reset_sync.stage1_q*/D u_cfg_reset_sync.stage1_q*/D}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] -to $reset_first_stages
