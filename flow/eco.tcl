@@ -2,8 +2,8 @@
 # Reads the routed and filled database of the route stage, times it with parasitics extracted from
 # its wires at each corner, and repairs what remains by threshold-voltage swaps alone: hold by a
 # slower cell on the path, setup by faster cells on the path, and slew by a faster driver. A swap between L, R and SL keeps the cell's outline and pins, so no cell moves and no
-# wire changes. The result is written as 5_route.odb, which the finish stage reads; the route
-# stage's own copy stays in 5_3_fillcell.odb, so that the ECO always starts from it.
+# wire changes. The swaps go to a file that flow/eco_apply.tcl applies to the route stage's
+# database (5_3_fillcell.odb), writing 5_route.odb, which the finish stage reads.
 #
 # An ECO that reroutes was tried first: the detailed router, given the incremental global route of
 # this session, reported about 945,000 markers over the whole block and was stopped. Repairs that
@@ -239,31 +239,17 @@ foreach scene [get_scenes] {
   report_checks -scenes $scene -path_delay max -group_path_count 1 -format end
 }
 
-# Narrow the power grid's via stacks from M5 to M8
-# pdngen stacks V5, V6 and V7 over the whole 1.6 um width of each M8 strap, 20 and 21 cuts high,
-# which leaves M6 and M7 pads 1.6 um high: the deck's M6.W.2 (M6 at most 640 nm wide across its
-# direction) and V7.M7.EN.1 (V7 enclosed by M7 on two opposite sides) failed on full-2's GDS (237
-# markers in the windows checked). Seven rows of cuts, with M7 enclosing V7 by 11 nm, keep every pad
-# under 640 nm and still join each M5 strap to each M8 strap it crosses. The change only removes
-# metal from the supply nets.
-set narrowed {}
-foreach via [$block getVias] {
-  if {![$via hasParams]} {
-    continue
+# Write the swaps for flow/eco_apply.tcl
+# This session's database is not written: extract_parasitics drops the router's patches from the
+# wires, which left corner-spacing faults and wires missing from the GDS when it was. The swaps are
+# applied to the route stage's database in a session of their own.
+set swaps_file $::env(OBJECTS_DIR)/5_4_eco_swaps.tcl
+set stream [open $swaps_file w]
+puts $stream "# Threshold swaps of the ECO, written by flow/eco.tcl: instance, master before, master after"
+dict for {name master} [bru_masters $block] {
+  if {[dict get $before $name] ne $master} {
+    puts $stream [list bru_apply_swap $name [dict get $before $name] $master]
   }
-  set params [$via getViaParams]
-  set bottom [[$params getBottomLayer] getName]
-  if {$bottom ni {M5 M6 M7} || [$params getNumCutRows] <= 7} {
-    continue
-  }
-  $params setNumCutRows 7
-  if {$bottom eq "M7"} {
-    $params setYBottomEnclosure 11
-  }
-  $via setViaParams $params
-  lappend narrowed [$via getName]
 }
-puts "bru: power grid vias narrowed to 7 rows: $narrowed"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+close $stream
+puts "bru: swaps written to $swaps_file"

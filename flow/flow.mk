@@ -65,7 +65,8 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha256 $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha256 $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/post_global_route.tcl \
   $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/config.mk
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route.sha256 $(FLOW_DIR)/config.mk
-FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
+FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl \
+  $(FLOW_DIR)/constraints/bru_func.sdc \
   $(FLOW_DIR)/config.mk
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha256 $(FLOW_DIR)/pre_final_report.tcl \
   $(FLOW_DIR)/post_final_report.tcl $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config.mk
@@ -89,7 +90,8 @@ route: $(FLOW_ROUTE_AFTER)
 # Timing ECO on the routed database, which writes the 5_route.odb that finish reads
 eco: $(FLOW_ECO_AFTER)
 	$(STAGE) eco $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_INPUTS) -- \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	  sh -c '$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  && $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply'
 
 finish: $(FLOW_FINISH_AFTER)
 	$(STAGE) finish $(FLOW_RESULTS)/bru.lef $(FLOW_FINISH_INPUTS) -- \
