@@ -3,7 +3,8 @@ Runs
 
 Every run below was made on the full-size RTL at 16 lanes, at the slow corner (SS, 0.63 V, 100 C) with scan
 flip-flops, clock gates, 5% derates on cells and nets, 10% on the macro and 26 ps of setup uncertainty, with ideal
-clocks before the tree. The flow runs on 8 threads with a fixed seed. Slacks are func mode unless marked.
+clocks before the tree. The flow runs on 8 threads with a fixed seed. Slacks are func mode unless marked; the
+full-2 rows after detailed routing use extracted parasitics (the last one sign-off's own).
 
 .. list-table::
    :header-rows: 1
@@ -88,5 +89,55 @@ clocks before the tree. The flow runs on 8 threads with a fixed seed. Slacks are
      - not run
      - about 74,950 cells
      - :doc:`cts_grt`
+   * - full-1, clock nets on M4 to M7, global route with repair
+     - ef6c958
+     - global route (detailed route stopped for want of memory)
+     - −35.1
+     - −171.9
+     - +9.27
+     - 0 on every layer
+     - not run
+     - 72,241 cells
+     - :doc:`full`
+   * - full-2, scan chains ordered by clock gate, global route with repair
+     - 2c7bfc6
+     - global route
+     - −25.3
+     - −134.4
+     - +9.65
+     - 0 on every layer
+     - not run
+     - 67,450 cells
+     - :doc:`full`
+   * - full-2, detailed route, extracted, before the ECO
+     - 2c7bfc6
+     - final database
+     - −54.85
+     - −1,046
+     - −6.25
+     - 0 router violations
+     - M6.W.2 and V7.M7.EN.1 (237 markers)
+     - 67,450 cells
+     - :doc:`full`
+   * - full-2, after the threshold-swap ECO, signed off in both modes
+     - 2a1c27e (stages through routing as 2c7bfc6)
+     - sign-off (SIGNOFF OPEN)
+     - −25.0
+     - −153
+     - −4.06 (FF)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - 67,450 cells, 9,494.4 um² (4.28% SLVT)
+     - :doc:`full`, :doc:`signoff`
+   * - full-3, update select once a lane (reverted)
+     - b3629d5
+     - global route
+     - −38.0
+     - −9,673
+     - +9.31
+     - 0 on every layer
+     - not run
+     - 68,343 cells
+     - :doc:`full`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.

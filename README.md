@@ -7,52 +7,68 @@ macros. For each step it forms X^a·ACC − ACC with a negacyclic rotator, split
 flat ASAP7 block, `bru`, clocked at 1.15 GHz, with an L-shaped outline whose north-east quarter is left to the
 neighbour's twiddle store.
 
-<img src="runs/layout_small.png" width="320" alt="Placed cells of bru on the L-shaped floorplan">
+<img src="runs/layout_small.png" width="320" alt="Routed layout of bru on the L-shaped floorplan">
 
-The design is described in `doc/specification.rst` (the plan, with floorplan and clocking) and
-`doc/interface.rst` (ports, streams and registers). `doc/design_review.rst` keeps the review table and
-`doc/models.rst` the model-checking results.
+The design is described in `doc/specification.rst` (the plan, with floorplan and clocking),
+`doc/interface.rst` (ports, streams and registers) and `doc/integration.rst` (hand-off views, outline and
+supplies). `doc/design_review.rst` keeps the review table and `doc/models.rst` the model-checking results.
+
+## RTL freeze
+
+The RTL is frozen at commit 78146ed (the last change to `rtl/`; a later change to the update's select
+registers was tried in run full-3 and reverted, see `runs/full.rst`). The outline that 46% starting
+utilization gives is a 241.056 x 237.600 um die, a bounding box of 57,274.9 um2, with the north-east
+quarter of 120.528 x 118.800 um notched out (die area 42,956.2 um2, L-shaped core 40,907.0 um2 at 45.9%).
 
 ## Targets and results
 
-Figures come from commit 887bc6a and the runs named in `runs/runs.rst`. The block is not signed off: it has not yet
-been through the clock tree, routing or a whole sign-off run.
+Figures come from the whole `make signoff` run full-2 at commit 2a1c27e (`runs/full.rst`, `runs/signoff.rst`),
+whose stages through detailed routing ran from a clean checkout of 2c7bfc6 with the same RTL and stage inputs,
+and the ECO, finish and sign-off stages at 2a1c27e. **The block is not signed off**: the whole sign-off run on the final database
+(`runs/signoff.rst`) ends SIGNOFF OPEN, with every failing item listed in `signoff/pending`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Compute clock | 869.5 ps at SS, 0.63 V, 100 C, 5% OCV, 26 ps setup uncertainty | placed setup WNS −0.2 ps, TNS −0.2 ps (ideal clocks, placement parasitics); −54.1 ps after the clock tree and −101.3 ps after global route with repair | place-4, route-1 |
-| Hold | 8 ps uncertainty, also at FF | −0.33 ps at SS before the tree; FF not yet measured on place-4 | place-4 |
-| Throughput | each slot completes a step within 1,300 cycles at 16 lanes, L = 512 | step_cycles 1,182 | bench, workload run |
-| Latency, read address to digits | at most 9 cycles | 8 by design, asserted in the RTL on every uncontended beat; all 2,048 amounts walked by `model/schedule.py` | bench, schedule walk |
-| Lanes | 12 to 16 | 16 | `runs/synthesis.rst` |
-| Cells | about 50,000 placed (estimate) | 58,176 placed standard cells besides 5,001 taps (56,877 at synthesis) | place-4 |
-| Starting utilization | 46% | 45.9% of the L-shaped core (241.056 x 237.600 um die); the outline is fixed at RTL freeze | place-4 |
-| SLVT share | at most 32% of cells | 3.2% | place-4 |
-| Global-route overflow | zero, also over the rotator and crossbar | 0 on every layer, and 0 over the rotator and crossbar region | route-1 |
-| Worst slack of each rotator stage | kept from the final run | after the tree, with global-route parasitics: X +9.2, L +4.5, R −66.4, D −6.6, O −7.0 ps | route-1 |
-| Static IR drop | within 3% per rail, each macro at 5 mW | not run | |
-| Setup and hold in every mode after routing, DRC, LVS | sign-off | not run | |
+| Target | Specification | Measured (full-2) |
+|---|---|---|
+| Compute clock | 869.5 ps at SS, 0.63 V, 100 C, 5% OCV, 26 ps setup uncertainty | setup WNS −25.0 ps at SS in func (34 of 24,879 endpoints, TNS −153 ps; update write-back), +66.5 ps at TT, +105.0 ps at FF; shift +619 ps at SS. Extracted parasitics, after the threshold-swap ECO (−54.85 ps before it) |
+| Hold | 8 ps uncertainty, also at FF | hold WNS −4.06 ps at FF in func and shift (8 endpoints, −16.5 ps in all); +14.3 ps at SS, +4.2 ps at TT |
+| Throughput | each slot completes a step within 1,300 cycles at 16 lanes, L = 512 | step_cycles 1,182 (bench workload run; the bench also passes on the synthesized and final netlists) |
+| Latency, read address to digits | at most 9 cycles | 8 by design, asserted in the RTL on every uncontended beat; all 2,048 amounts walked by `model/schedule.py` |
+| Lanes | 12 to 16 | 16 |
+| Cells | about 50,000 placed (estimate) | 56,869 at synthesis (52,099 logic cells); 67,450 placed standard cells after routing, besides taps and fill |
+| Starting utilization | 46% | 45.9% of the L-shaped core (outline above) |
+| SLVT share | at most 32% of cells | 4.28% (2,889 of 67,450 placed cells), after the ECO |
+| Global-route overflow | zero, also over the rotator and crossbar | 0 on every layer, and 0 over the rotator and crossbar region |
+| Worst slack of each rotator stage | kept from the final run | setup slack at SS after the ECO: X +70.0, L +22.9, R +2.4, D +5.1, O +33.9 ps |
+| Static IR drop | within 3% per rail, each macro at 5 mW | VDD 1.81% (12.7 mV), VSS 1.43% (9.98 mV), fed over the block's M9 pins; power 98.4 mW on the sustained workload, of which 66.3 mW in the macros |
+| Routing | M1 to M7 for signals | signals on M2 to M7 (653 mm of wire, 696,144 vias, no router violation); M8 and M9 carry the supply mesh only |
+| DRC, LVS | sign-off | DRC: no violation beyond the classes a stock block has (the deck on 120 of 600 windows); LVS: passes (the kit has no deck: the GDS is traced to the cells' pins; the macros are LEF black boxes) |
+
+The figures kept from the final run are `runs/congestion_rotator.png` (global-route usage over the rotator and
+crossbar) and the per-stage slack above, both from `flow/report_figures.tcl`.
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the access schedule walk over all 2,048 amounts, two Murphi models
-of the slot scheduler, the full RTL, the top-level bench (twelve runs, passing under `signoff`), coverage (99.6% of
-lines, 99.0% of branches) and mutants (28 of 30, 20 of 20 in control logic), the four-state check, constraints by
-mode, the floorplan, scan swap and stitching by location (16 chains of 742 or 743), and placement with the CI checks.
+of the slot scheduler, the full RTL (frozen), the top-level bench (twelve runs, passing under `signoff` on the RTL
+and on the synthesized and final netlists), coverage (99.6% of lines, 99.0% of branches, in CI) and mutants (29 of
+30, 20 of 20 in control logic), the four-state check, constraints by mode, the floorplan, scan (16 chains of 742
+or 743, shift simulation passing on the final netlist), clock tree, routing with zero global-route overflow, the
+threshold-swap ECO on the routed database, fill, GDS, the LEF abstract with the L outline, Liberty views at both
+corners, and a whole sign-off run in both modes at the slow, typical and fast corners.
 
-Open: the shift simulation on the final netlist (it passes on the stitched placed database of its own run), the
-clock tree (built, with 273 ps of clk skew at the slow corner and a clock slew not yet measured), timing after
-global route, detailed routing, fill and GDS, the LEF abstract and the other hand-off views, power and IR drop, RTL freeze, and
-the whole sign-off run. `signoff/pending` lists every sign-off check that waits for the routed database. Two
-mutants survive. One holds a read register's clock-gate enable at 1, so the register also loads on cycles without a
-read, whose data nothing uses. The other holds the advance term of the stage X data gate at 1, which the issue rule
-already implies whenever a rotation beat is in the read registers (an RTL assertion checks this in every run).
+Open: setup (−25.0 ps) and hold (−4.06 ps) after the ECO, 16 pins over the Liberty slew limit, two scan inputs without an input buffer, the clock-pin slew at TT (122 ps against 60 on 40 pins) and the clock arrival of two port registers (54.3 ps from the mean against 43.5), each in `signoff/pending` with its cause and fix. A rerouting ECO failed on this database (`runs/full.rst`); the fixes that need new cells belong to the stages before routing, for the next pass. In the final run 29 of 30 drawn mutants were caught, and 20 of 20 in
+control logic. The survivor holds the advance term of the stage X data gate at 1, which the issue rule already
+implies whenever a rotation beat is in the read registers (an RTL assertion checks this in every run). Earlier draws
+also had a survivor that holds a read register's clock-gate enable at 1, so the register also loads on cycles
+without a read, whose data nothing uses; no test catches it yet.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), and
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3
-with pytest. `make model` also needs Debian's `rumur`. The ASAP7 platform is used where the flow installs it.
+with pytest. `make model` also needs Debian's `rumur`, and the picture targets Debian's `xvfb`. The ASAP7 platform is
+used where the flow installs it. Where `signoff` cannot serve the design, a row in `signoff/pending` whose reason
+starts with `tool:` says so; there is none at present.
 
 ## Use
 
@@ -61,6 +77,8 @@ with pytest. `make model` also needs Debian's `rumur`. The ASAP7 platform is use
 | `make ci` | the test command: unit benches, model tests, four-state check, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, the early sign-off, the floorplan check and the scan shift simulation |
 | `make bench` | `signoff run signoff/bru.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, placement and scan stitching into `build/flow` (each stage is redone only when its inputs change) |
+| `make signoff` | the whole flow to GDS (clock tree, global and detailed route, ECO, fill, GDS, LEF and Liberty views), the project's own checks on the final database, then `signoff run` (about three hours on 8 threads; a detailed route needs about 25 GB) |
+| `make eco`, `make views` | the threshold-swap ECO on the routed database, and the Liberty views (`FLOW_START=eco` or `views` resumes there) |
 | `bash tests/scan/run.sh DATABASE` | the scan shift simulation through every chain of a stitched database or netlist |
 | `make model` | the Murphi models, outside CI (about four minutes) |
 
