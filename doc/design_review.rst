@@ -26,7 +26,7 @@ the whole sign-off run full-2 (``runs/full.rst``).
      - The update shares only issue and the read registers, with its own select, adders and write registers.
        Rotation stops at issue, and products are served whenever rotation is stalled
      - Murphi stream model, Murphi pipeline model, bench runs backpressure and scenarios (S2)
-     - Passing: bench runs in sign-off run full-2 (16 of 16 items); the Murphi models as recorded in doc/models.rst, not run again in this pass
+     - Passing: bench runs in sign-off run full-2 (16 of 16 items); both Murphi models (make model, run again at commit d991dbb, 262 s, with every bad variant caught)
    * - 2
      - At a = 21 the unrotated group of the free macros nearest to the beat leaves word 4t + 3 to beat t + 1, so
        a beat draws on reads from t − 1 to t + 1 and the spare cycle is lost. At a = 1 two held groups were needed
