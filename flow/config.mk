@@ -58,21 +58,29 @@ export MAX_ROUTING_LAYER = M7
 # Clock tree
 # Timing is repaired in the hook after the tree, with the constraints read again, because the port
 # budgets follow the tree's mean arrival. SDC_FILE is unset by then, so the hook reads them by
-# BRU_SDC_FILE. One BUFx12 type keeps every level's delay alike, and the clusters of 20 registers
-# within 40 um hold the clock-pin slew well under the kit's 60 ps.
+# BRU_SDC_FILE. One BUFx12 type keeps every level's delay alike. Clusters of 20 registers within
+# 40 um left far sinks of seven leaf nets at 122 ps of slew at TT on run full-2 (limit 60); the
+# clusters are held to 30 um.
 export PRE_CTS_TCL = $(BRU_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(BRU_FLOW)/post_cts.tcl
 export BRU_SDC_FILE = $(BRU_FLOW)/constraints/bru_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_DIAMETER = 30
 
 # Repair margins, in ps
-# The macro inputs need 50 ps of hold, which the Liberty view states, so the flow's own margin only
-# covers the difference between the flow's estimate and sign-off's extraction.
-export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+# The macro inputs need 50 ps of hold, which the Liberty view states, so the flow's own margins only
+# cover the difference between the flow's estimate and sign-off's extraction. That difference was
+# measured on run full-2 (runs/full.rst): setup after detailed routing and extraction came out up to
+# about 30 ps worse than the global route's estimate on the unload and load paths, and 8 hold
+# endpoints repaired to 10 ps at global route ended at -4 ps. The margins carry those gaps.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 15
+# Slew and capacitance are repaired to 80% of the Liberty limits: on full-2, 16 pins ended over the
+# 320 ps limit after detailed routing although the global route's repair had met it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(BRU_FLOW)/pre_global_route.tcl

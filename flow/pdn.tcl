@@ -25,7 +25,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 # widened from the generator's default; M8 to M9 likewise.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stack is also held to seven rows of cuts: over the whole 1.6 um width of an M8 strap, pdngen
+# stacked 20 and 21 rows with an M6 pad as tall between, which broke M6.W.2 (M6 at most 640 nm
+# across its direction) on run full-2. Seven rows at 78 nm keep the pads near 520 nm.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros, whose supply stripes run on M4 under the M5 straps

@@ -1,5 +1,12 @@
 # Resize hook
 
+# Bound the fanout of the repair's buffer trees
+# On run full-2 the worst setup path (update write-back) left the select register of a macro pair
+# through a BUFx6f and a BUFx12f that drove 41 word-select loads across the pair, with every cell on
+# it already SLVT. A bound of 20 loads a buffer makes the repair build those trees a level deeper
+# with shorter leaf nets. It is a bound of the flow's own; the constraints signed off are unchanged.
+set_max_fanout 20 [current_design]
+
 # Buffer the scan enable
 # Case analysis holds scan_en at 0 in function, and the repair leaves a constant net alone, so the
 # port would drive every scan flip-flop directly. The case analysis is lifted while it is repaired.

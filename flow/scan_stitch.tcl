@@ -174,8 +174,21 @@ set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set old_nets {}
 set latches 0
+set core [$block getCoreArea]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set link [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # Buffer the scan input at its port
+  # The port drives one buffer inside the core edge beside it, as the specification's port rule
+  # asks of every input, and the buffer drives the chain's first link.
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  set input_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$input_buffer findITerm A] connect [$port getNet]
+  set link [odb::dbNet_create $block scan_in_buffer_${chain}_y]
+  [$input_buffer findITerm Y] connect $link
+  $input_buffer setLocation $x $y
+  $input_buffer setPlacementStatus PLACED
   set previous ""
   foreach name [dict get $order $chain] {
     set inst [$block findInst $name]
@@ -254,6 +267,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]])
+          || ($pin eq "A" && [string match scan_in_buffer_* [$inst getName]])
           || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
           || ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
         lappend next $inst
@@ -265,6 +279,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set inst [lindex $next 0]
     if {[string match scan_out_buffer_* [$inst getName]]} {
       break
+    } elseif {[string match scan_in_buffer_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
     } elseif {[string match scan_lockup_* [$inst getName]]} {
       incr chain_latches
       set net [[$inst findITerm Q] getNet]

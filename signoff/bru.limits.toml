@@ -78,3 +78,8 @@ min = 11235
 figure = "step_cycles_at_16_lanes"
 value = "bench_step_cycles * bench_lanes / 16"
 max = 1300
+
+# Outline fixed at RTL freeze by 46% starting utilization: 241.056 x 237.600 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 57275
