@@ -31,7 +31,7 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# floorplan.py derives the outline from the synthesized area and writes DIE_AREA and CORE_AREA.
+# floorplan.py writes DIE_AREA and CORE_AREA for the outline frozen at RTL freeze.
 # It keeps the row halo below off the macros too.
 BRU_FLOORPLAN ?= $(WORK_HOME)/floorplan
 -include $(BRU_FLOORPLAN)/floorplan.mk

@@ -11,7 +11,11 @@ import odb
 from openroad import Design, Tech
 
 # Outline targets
+# The outline was fixed at RTL freeze (78146ed) from a starting utilization of 46%, and the
+# specification's die area limit holds it, so it is no longer derived from the synthesized area.
 UTILIZATION = 0.46
+FROZEN_WIDTH_UM = 241.056
+FROZEN_HEIGHT_UM = 237.600
 BAND_MIN_UM = 16.0
 CHANNEL_MIN_UM = 8.0
 PAIR_GAP_UM = 2.16
@@ -134,29 +138,20 @@ def main():
     margin = lcm(grid_x, grid_y)
     halo = round_to(int(args.halo * dbu), row_height)
 
-    # Size the outline
-    # The half height holds the macro row, its halo and the band, and grows towards a square
-    # bounding box; the width then gives the target utilization unless the macro row needs more.
-    target = (cell_area + macro_area) / UTILIZATION
+    # Take the frozen outline
+    # Its sides must stay on the grids and hold the macro row, its halo and the band.
     band_min = int(BAND_MIN_UM * dbu)
     channel_min = int(CHANNEL_MIN_UM * dbu)
     pair_gap = round_to(int(PAIR_GAP_UM * dbu), grid_x)
     half_height_min = ceil_to(2 * margin + macro_height + halo + band_min, grid_y)
     width_min = ceil_to(8 * macro_width + 3 * pair_gap + 4 * channel_min + 2 * margin, 2 * grid_x)
-    side = math.sqrt(target * 4.0 / 3.0)
-    half_height = max(half_height_min, ceil_to(int(side / 2), grid_y))
-
-    def width_for(half):
-        width = width_min
-        while l_core_area(width, 2 * half, margin) < target:
-            width += 2 * grid_x
-        return width
-
-    width = width_for(half_height)
-    while width == width_min and half_height > half_height_min \
-            and l_core_area(width, 2 * (half_height - grid_y), margin) >= target:
-        half_height -= grid_y
-    height = 2 * half_height
+    width = int(round(FROZEN_WIDTH_UM * dbu))
+    height = int(round(FROZEN_HEIGHT_UM * dbu))
+    half_height = height // 2
+    if width % (2 * grid_x) or half_height % grid_y or height != 2 * half_height:
+        sys.exit(f"floorplan: the frozen outline {FROZEN_WIDTH_UM} x {FROZEN_HEIGHT_UM} um is off the grids")
+    if width < width_min or half_height < half_height_min:
+        sys.exit(f"floorplan: the frozen outline {FROZEN_WIDTH_UM} x {FROZEN_HEIGHT_UM} um cannot hold the macro row")
     half_width = width // 2
     core_area = l_core_area(width, height, margin)
     utilization = (cell_area + macro_area) / core_area
@@ -260,7 +255,7 @@ def main():
     # Write the outline for the flow
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "floorplan.mk"), "w") as stream:
-        stream.write("# Outline derived from the synthesized area\n")
+        stream.write("# Outline frozen at RTL freeze\n")
         stream.write("export DIE_AREA = %s\n" % " ".join(f"{um(value):.3f}" for value in die))
         stream.write("export CORE_AREA = %s\n" % " ".join(f"{um(value):.3f}" for value in core))
 
