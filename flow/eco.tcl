@@ -1,15 +1,8 @@
 # Timing ECO on the routed database
-# Reads the routed and filled database of the route stage, times it with parasitics extracted from
-# its wires at each corner, and repairs what remains by threshold-voltage swaps alone: hold by a
-# slower cell on the path, setup by faster cells on the path, and slew by a faster driver. A swap between L, R and SL keeps the cell's outline and pins, so no cell moves and no
-# wire changes. The swaps go to a file that flow/eco_apply.tcl applies to the route stage's
-# database (5_3_fillcell.odb), writing 5_route.odb, which the finish stage reads.
-#
-# An ECO that reroutes was tried first: the detailed router, given the incremental global route of
-# this session, reported about 945,000 markers over the whole block and was stopped. Repairs that
-# need new cells or wires (buffers on slow nets, the clock leaves, the scan inputs) are left to the
-# stages before routing.
 
+# Read the route stage's database
+# Threshold swaps between L, R and SL keep each cell's outline, so they need no new wires. What they
+# cannot fix gets buffers. Both go to files that flow/eco_apply.tcl applies to the same database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
@@ -215,11 +208,99 @@ puts "bru: $slew_swaps slew drivers swapped to SL"
 # Setup again, in case a hold swap took a path below zero
 incr setup_swaps [bru_fix_setup "setup again"]
 
+# Try buffers where the swaps fall short
+# A hold endpoint still short gets delay buffers in front of its pin, as long as its setup slack
+# at the slow corner stays positive, and a net still over the slew limit gets a buffer between its
+# driver and the loads over the limit. Each edit is made and timed here, with the new nets
+# unannotated, and written for flow/eco_apply.tcl, which replays it on the routed database inside
+# an incremental global route and routes the changed nets.
+proc bru_escape {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc bru_location {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set edits {}
+set hold_master BUFx2_ASAP7_75t_R
+set hold_target 5.0
+set hold_buffers 0
+bru_retime
+foreach end [bru_hold_endpoints] {
+  set name [get_full_name $end]
+  for {set step 0} {$step < 6} {incr step} {
+    bru_retime
+    set hold [get_property $end slack_min]
+    set setup [get_property $end slack_max]
+    if {$hold >= $hold_target} {
+      break
+    }
+    if {$setup < 40.0} {
+      puts [format "bru: hold at %s left at %.1f ps, setup slack %.1f ps has no room for a buffer" $name $hold $setup]
+      break
+    }
+    set buffer eco_hold_$hold_buffers
+    set command [list insert_buffer -buffer_cell $hold_master -load_pins [bru_escape $name] \
+      -buffer_name $buffer -net_name ${buffer}_net -location [bru_location $end]]
+    insert_buffer -buffer_cell $hold_master -load_pins [get_pins [bru_escape $name]] \
+      -buffer_name $buffer -net_name ${buffer}_net -location [bru_location $end]
+    lappend edits $command
+    incr hold_buffers
+  }
+}
+bru_retime
+puts "bru: $hold_buffers hold buffers tried"
+
+set slew_master BUFx4f_ASAP7_75t_L
+set slew_buffers 0
+set slew_pins {}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+foreach line [split $text \n] {
+  if {[string match *VIOLATED* $line]} {
+    set pin [get_pins -quiet [bru_escape [lindex $line 0]]]
+    if {$pin ne "" && [get_property $pin direction] eq "input" && ![bru_skip [get_cells -of_objects $pin]]} {
+      dict lappend slew_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+  }
+}
+dict for {net loads} $slew_pins {
+  set driver [get_pins -of_objects [get_nets [bru_escape $net]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [bru_location $driver] dx dy
+  set lx 0.0
+  set ly 0.0
+  foreach load $loads {
+    lassign [bru_location [get_pins [bru_escape $load]]] x y
+    set lx [expr {$lx + $x / [llength $loads]}]
+    set ly [expr {$ly + $y / [llength $loads]}]
+  }
+  set location [list [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]]
+  set buffer eco_slew_$slew_buffers
+  set escaped [lmap load $loads {bru_escape $load}]
+  insert_buffer -buffer_cell $slew_master -load_pins [get_pins $escaped] \
+    -buffer_name $buffer -net_name ${buffer}_net -location $location
+  lappend edits [list insert_buffer -buffer_cell $slew_master -load_pins $escaped \
+    -buffer_name $buffer -net_name ${buffer}_net -location $location]
+  incr slew_buffers
+}
+puts "bru: $slew_buffers slew buffers tried"
+if {[llength $edits] > 200} {
+  utl::error FLW 934 "The ECO would add [llength $edits] buffers; that many belong to the stages before routing."
+}
+
 # Report the swaps and the result
 set changed 0
 dict for {name master} [bru_masters $block] {
   if {![dict exists $before $name]} {
-    utl::error FLW 931 "The ECO added $name, which it must not."
+    if {![regexp {^eco_(hold|slew)_[0-9]+} $name]} {
+      utl::error FLW 931 "The ECO added $name, which is not one of its buffers."
+    }
+    continue
   }
   if {[dict get $before $name] ne $master} {
     set old [$db findMaster [dict get $before $name]]
@@ -230,10 +311,10 @@ dict for {name master} [bru_masters $block] {
     incr changed
   }
 }
-if {[dict size [bru_masters $block]] != [dict size $before]} {
-  utl::error FLW 932 "The ECO changed the number of instances."
+if {[dict size [bru_masters $block]] != [dict size $before] + [llength $edits]} {
+  utl::error FLW 932 "The ECO changed the number of instances by more than its [llength $edits] buffers."
 }
-puts "bru: $changed cells swapped in all ($setup_swaps for setup, $slew_swaps for slew, $hold_swaps for hold), no cell added or moved"
+puts "bru: $changed cells swapped in all ($setup_swaps for setup, $slew_swaps for slew, $hold_swaps for hold), $hold_buffers hold and $slew_buffers slew buffers added"
 bru_report "after the ECO"
 foreach scene [get_scenes] {
   report_checks -scenes $scene -path_delay max -group_path_count 1 -format end
@@ -247,9 +328,17 @@ set swaps_file $::env(OBJECTS_DIR)/5_4_eco_swaps.tcl
 set stream [open $swaps_file w]
 puts $stream "# Threshold swaps of the ECO, written by flow/eco.tcl: instance, master before, master after"
 dict for {name master} [bru_masters $block] {
-  if {[dict get $before $name] ne $master} {
+  if {[dict exists $before $name] && [dict get $before $name] ne $master} {
     puts $stream [list bru_apply_swap $name [dict get $before $name] $master]
   }
 }
 close $stream
+set edits_file $::env(OBJECTS_DIR)/5_4_eco_buffers.tcl
+set stream [open $edits_file w]
+puts $stream "# Buffers of the ECO, written by flow/eco.tcl"
+foreach command $edits {
+  puts $stream $command
+}
+close $stream
+puts "bru: [llength $edits] buffers written to $edits_file"
 puts "bru: swaps written to $swaps_file"

@@ -1,7 +1,7 @@
-# Apply the ECO to the routed database
-# Reads the route stage's database without extracting it, so that the router's patches stay, swaps
-# the masters that flow/eco.tcl chose, narrows the power grid's via stacks between M5 and M8, and
-# writes 5_route.odb for the finish stage.
+# ECO on the routed database
+
+# Read the route stage's database
+# It is never extracted in this session, so that the router's patches stay.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -30,54 +30,86 @@ proc bru_apply_swap {name old new} {
 source $::env(OBJECTS_DIR)/5_4_eco_swaps.tcl
 puts "bru: $applied threshold swaps applied"
 
-# Narrow the power grid's via stacks from M5 to M8
-# pdngen stacks V5, V6 and V7 over the whole 1.6 um width of each M8 strap, 20 and 21 cuts high,
-# with an M6 pad of the same height between, and M7 enclosing V7 by nothing across the strap: the
-# deck's M6.W.2 (M6 at most 640 nm wide across its direction) and V7.M7.EN.1 (V7 enclosed by M7 on
-# two opposite sides) failed on full-2's GDS. Seven rows of cuts with M7 enclosing V7 by 11 nm, and
-# M6 pads cut to the same 522 nm, keep every pad under 640 nm and still join each M5 strap to each
-# M8 strap that it crosses. Metal is only taken away from the supply nets.
-set narrowed {}
-foreach via [$block getVias] {
-  if {![$via hasParams]} {
-    continue
+# Place and route the ECO's buffers
+# The round follows the routed database's own state: fillers out, the global router started from
+# the stored guides, the buffers inserted, only the new cells legalized (every other cell locked),
+# the wires of each net that gained or lost a pin destroyed, and those nets routed again.
+set buffers_file $::env(OBJECTS_DIR)/5_4_eco_buffers.tcl
+set commands {}
+set stream [open $buffers_file]
+foreach line [split [read $stream] \n] {
+  if {[string match insert_buffer* $line]} {
+    lappend commands $line
   }
-  set params [$via getViaParams]
-  set bottom [[$params getBottomLayer] getName]
-  if {$bottom ni {M5 M6 M7} || [$params getNumCutRows] <= 7} {
-    continue
-  }
-  $params setNumCutRows 7
-  if {$bottom eq "M7"} {
-    $params setYBottomEnclosure 11
-  }
-  $via setViaParams $params
-  lappend narrowed [$via getName]
 }
-puts "bru: power grid vias narrowed to 7 rows: $narrowed"
-set half 261
-set pads 0
+close $stream
+if {[llength $commands] > 0} {
+  source $::env(BRU_FLOW)/pre_global_route.tcl
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set touched {}
+  foreach command $commands {
+    set arguments [lrange $command 1 end]
+    set pins [get_pins [dict get $arguments -load_pins]]
+    foreach pin $pins {
+      lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer {*}[dict replace $arguments -load_pins $pins]]]
+    lappend touched [[$buffer findITerm Y] getNet]
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $padding -right $padding
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    if {$net eq "NULL"} {
+      utl::error FLW 944 "ECO: a buffer's net is missing after the buffers went in."
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "bru: [llength $commands] buffers placed, [llength $touched] nets to route"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+# Check the power grid's via stacks
+# flow/pdn.tcl holds the M5 to M8 stacks to seven rows of cuts, which keeps every M6 pad of the
+# grid under M6.W.2's 640 nm. A wider stack or pad here means the grid script changed.
+foreach via [$block getVias] {
+  if {[$via hasParams] && [[[$via getViaParams] getBottomLayer] getName] in {M5 M6 M7}
+      && [[$via getViaParams] getNumCutRows] > 7} {
+    utl::error FLW 945 "Grid via [$via getName] has [[$via getViaParams] getNumCutRows] rows of cuts."
+  }
+}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
-    set tall {}
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box getDY] > 640} {
-        lappend tall $box
+        utl::error FLW 946 "M6 shape of $net_name at ([$box xMin], [$box yMin]) is [$box getDY] nm tall across the layer."
       }
-    }
-    foreach box $tall {
-      set layer [$box getTechLayer]
-      set shape [$box getWireShapeType]
-      set x1 [$box xMin]
-      set x2 [$box xMax]
-      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-      odb::dbSBox_destroy $box
-      odb::dbSBox_create $swire $layer $x1 [expr {$middle - $half}] $x2 [expr {$middle + $half}] $shape
-      incr pads
     }
   }
 }
-puts "bru: $pads M6 pads of the grid cut to [expr {2 * $half}] nm"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

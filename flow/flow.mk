@@ -18,6 +18,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" BRU_RTL="$(FLOW_RTL)"
 STAGE = $(FLOW_DIR)/stage.sh $(FLOW_STAMPS)
 
+# Time a step that ORFS's run target starts, in the same line that its own steps end their logs with
+TIMED = /usr/bin/time -a -o $(FLOW_BUILD)/logs/asap7/bru/base/$(1).log \
+  -f "Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB."
+
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha256 $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/post_floorplan.tcl \
   $(FLOW_DIR)/macro_placement.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl \
@@ -34,9 +38,9 @@ synth:
 
 floorplan: synth
 	$(STAGE) floorplan $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_FLOORPLAN_INPUTS) -- \
-	  sh -c '$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/floorplan.py RUN_LOG_NAME_STEM=2_0_floorplan_outline \
+	  sh -c '$(call TIMED,2_0_floorplan_outline) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/floorplan.py RUN_LOG_NAME_STEM=2_0_floorplan_outline \
 	  && $(ORFS) do-2_1_floorplan \
-	  && $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scan_swap.tcl RUN_LOG_NAME_STEM=2_1_scan_swap \
+	  && $(call TIMED,2_1_scan_swap) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scan_swap.tcl RUN_LOG_NAME_STEM=2_1_scan_swap \
 	  && $(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc'
 
 place: floorplan
@@ -66,7 +70,7 @@ FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha256 $(FLOW_DIR)/pre_global_route.tcl $(F
   $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/config.mk
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route.sha256 $(FLOW_DIR)/config.mk
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl \
-  $(FLOW_DIR)/constraints/bru_func.sdc \
+  $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
   $(FLOW_DIR)/config.mk
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha256 $(FLOW_DIR)/pre_final_report.tcl \
   $(FLOW_DIR)/post_final_report.tcl $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config.mk
@@ -90,19 +94,20 @@ route: $(FLOW_ROUTE_AFTER)
 # Timing ECO on the routed database, which writes the 5_route.odb that finish reads
 eco: $(FLOW_ECO_AFTER)
 	$(STAGE) eco $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_INPUTS) -- \
-	  sh -c '$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  && $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply'
+	  sh -c '$(call TIMED,5_4_eco) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  && $(call TIMED,5_5_eco_apply) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply'
 
 finish: $(FLOW_FINISH_AFTER)
 	$(STAGE) finish $(FLOW_RESULTS)/bru.lef $(FLOW_FINISH_INPUTS) -- \
 	  sh -c '$(ORFS) do-finish && $(ORFS) do-gds \
-	  && $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=6_abstract'
+	  && $(call TIMED,6_abstract) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=6_abstract'
 
 # Hand-off timing views: a Liberty model of the routed block at each corner, one corner a session
 views: $(FLOW_VIEWS_AFTER)
 	$(STAGE) views $(FLOW_RESULTS)/bru_fast.lib $(FLOW_VIEWS_INPUTS) -- \
-	  sh -c '$(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/timing_model.tcl RUN_LOG_NAME_STEM=6_model_slow \
-	  && $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_DIR)/timing_model.tcl RUN_LOG_NAME_STEM=6_model_fast'
+	  sh -c '$(call TIMED,6_model_slow) $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/timing_model.tcl RUN_LOG_NAME_STEM=6_model_slow \
+	  && $(call TIMED,6_model_typ) $(ORFS) CORNERS=typ run RUN_SCRIPT=$(FLOW_DIR)/timing_model.tcl RUN_LOG_NAME_STEM=6_model_typ \
+	  && $(call TIMED,6_model_fast) $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_DIR)/timing_model.tcl RUN_LOG_NAME_STEM=6_model_fast'
 
 # Stage reports and pictures
 # FLOW_REPORT_STAGE names the database (4_cts, 5_1_grt or 6_final), read at one corner a session.

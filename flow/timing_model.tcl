@@ -3,6 +3,12 @@
 # the slow corner's clock-to-output and hide hold misses at the top.
 
 source $::env(SCRIPTS_DIR)/util.tcl
+
+# Name the typical corner's libraries
+# The flow itself runs at the slow and fast corners only, so the typical list is made here.
+if {$::env(CORNERS) eq "typ"} {
+  set ::env(TYP_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
