@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/bru.toml
 
 -include flow/flow.mk
 
-.PHONY: help ci test unit model-test xcheck bench mutants model ci-place scan-shift signoff
+.PHONY: help ci test unit model-test xcheck bench mutants model ci-place scan-shift signoff release-record
 
 help:
 	@echo "make ci          what CI runs: unit and model tests, bench, coverage and mutants, flow to placement with its checks, scan shift"
@@ -61,6 +61,13 @@ signoff: finish
 	bash tests/scan/run.sh $(FINAL_DB) || status=1; \
 	openroad -python -exit flow/check_floorplan.py $(FINAL_DB) build/flow/floorplan/floorplan.json flow/config.mk || status=1; \
 	$(MAKE) -f flow/flow.mk figures || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/bru || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/bru | tee build/signoff_bru.log || status=1; \
 	exit $$status
 
+
+# Release record of the last whole sign-off, with the committed views' checksums
+RELEASE ?= 1.0
+
+release-record:
+	python3 flow/release_record.py --release $(RELEASE) --build build --signoff-log build/signoff_bru.log \
+	  --views views --output runs/release-$(RELEASE).rst

@@ -1,4 +1,6 @@
 # Pictures of the routed block
+
+# Read the final database
 # make final_images runs this under a virtual display (Debian package xvfb).
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -11,6 +13,8 @@ gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # The whole block with its wiring, then the cells alone
