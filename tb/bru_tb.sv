@@ -1466,6 +1466,9 @@ module bru_tb;
     dig_mode = DIG_ALWAYS;
   endtask
 
+  // No check here sees the read-register gates or the advance term of the stage X data gate.
+  // A read register is used only in the cycle after its read, and read_valid implies advance
+  // because a beat issues only at a digit count of 1 or less, so neither can change a port.
   task automatic test_backpressure();
     normal_traffic();
     ld_gap_pct = 30;

@@ -58,9 +58,10 @@ corners, and a whole sign-off run in both modes at the slow, typical and fast co
 
 Open: setup (−25.0 ps) and hold (−4.06 ps) after the ECO, 16 pins over the Liberty slew limit, two scan inputs without an input buffer, the clock-pin slew at TT (122 ps against 60 on 40 pins) and the clock arrival of two port registers (54.3 ps from the mean against 43.5), each in `signoff/pending` with its cause and fix. A rerouting ECO failed on this database (`runs/full.rst`); the fixes that need new cells belong to the stages before routing, for the next pass. In the final run 29 of 30 drawn mutants were caught, and 20 of 20 in
 control logic. The survivor holds the advance term of the stage X data gate at 1, which the issue rule already
-implies whenever a rotation beat is in the read registers (an RTL assertion checks this in every run). Earlier draws
-also had a survivor that holds a read register's clock-gate enable at 1, so the register also loads on cycles
-without a read, whose data nothing uses; no test catches it yet.
+implies whenever a rotation beat is in the read registers (an RTL assertion checks this in every run), so it changes
+no register. Other draws also had a survivor that holds a read register's clock-gate enable at 1, so the register
+also loads on cycles without a read. Every reader takes a read register only in the cycle after its read, so no
+port shows that mutant either. The bench cannot reach inside the block, and neither mutant has a test.
 
 ## Tools
 
