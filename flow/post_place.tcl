@@ -1,5 +1,10 @@
 # Placement hook
 
+# Keep the repair off the platform's excluded cells
+# ORFS applies DONT_USE_CELLS only after this hook, and a repair here without it chose HB1xp67 and
+# HB3xp67 delay cells as fanout buffers (run full-4: 390 ps of slew on the update write-back).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Stitch the scan chains by location
 # The chains go in before the repair below, so that it sees the scan loads.
 source $::env(BRU_FLOW)/scan_stitch.tcl

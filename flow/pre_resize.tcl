@@ -1,5 +1,10 @@
 # Resize hook
 
+# Keep the repair off the platform's excluded cells
+# ORFS applies DONT_USE_CELLS only after this hook, and a repair here without it chose HB1xp67 and
+# HB3xp67 delay cells as fanout buffers (run full-4: 390 ps of slew on the update write-back).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Bound the fanout of the repair's buffer trees
 # On run full-2 the worst setup path (update write-back) left the select register of a macro pair
 # through a BUFx6f and a BUFx12f that drove 41 word-select loads across the pair, with every cell on
