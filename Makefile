@@ -8,13 +8,14 @@ SIGNOFF_CONFIG := signoff/bru.toml
 
 -include flow/flow.mk
 
-.PHONY: help ci test unit model-test xcheck bench mutants model ci-place scan-shift signoff
+.PHONY: help ci test unit model-test xcheck bench mutants model ci-place scan-shift model-timing signoff
 
 help:
 	@echo "make ci          what CI runs: unit and model tests, bench, coverage and mutants, flow to placement with its checks, scan shift"
 	@echo "make bench       signoff lock, design and bench"
 	@echo "make model       Murphi models of the slot scheduler (outside CI)"
 	@echo "make place       synthesis, floorplan and placement"
+	@echo "make model-timing  the Liberty views against flat timing (MODEL_TIMING_RESULTS names the views' folder)"
 	@echo "make signoff     the whole flow to GDS, the project's own checks on it, then signoff (hours)"
 
 # Tests of the project's own
@@ -48,6 +49,12 @@ ci-place:
 scan-shift:
 	bash tests/scan/run.sh build/flow/results/asap7/bru/base/3_place.odb
 
+# Liberty views against flat timing of the routed netlist
+MODEL_TIMING_RESULTS ?= build/flow/results/asap7/bru/base
+
+model-timing:
+	bash tests/model_timing/run.sh $(MODEL_TIMING_RESULTS)
+
 ci: test mutants ci-place scan-shift
 
 # Whole sign-off from a clean checkout
@@ -59,6 +66,7 @@ signoff: finish
 	$(MAKE) --no-print-directory views FLOW_START=views || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
 	bash tests/scan/run.sh $(FINAL_DB) || status=1; \
+	bash tests/model_timing/run.sh $(dir $(FINAL_DB)) || status=1; \
 	openroad -python -exit flow/check_floorplan.py $(FINAL_DB) build/flow/floorplan/floorplan.json flow/config.mk || status=1; \
 	$(MAKE) -f flow/flow.mk figures || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/bru || status=1; \

@@ -1,0 +1,50 @@
+# Port slack report
+
+# Write each port's direction, kind and worst setup and hold slack, one line a port
+# A port is a clock, a constant under case analysis, unconnected, or timed. Slack is in the
+# session's time unit, and "none" stands for a check that no path reaches.
+proc write_port_slacks {file_name} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+
+  set names {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    lappend names [get_full_name $port]
+  }
+
+  set out [open $file_name w]
+  set timed 0
+  foreach name [lsort -dictionary -unique $names] {
+    set port [get_ports $name]
+    set direction [get_property $port direction]
+    set setup -
+    set hold -
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $name]]
+    if {$name in $clock_ports} {
+      set kind clock
+    } elseif {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} {
+      set kind constant
+    } elseif {[llength $loads] == 0} {
+      set kind unconnected
+    } else {
+      set kind timed
+      set setup [format_slack [get_property $port slack_max]]
+      set hold [format_slack [get_property $port slack_min]]
+      incr timed
+    }
+    puts $out "port $name $direction $kind $setup $hold"
+  }
+  close $out
+  puts "model_timing: [llength $names] ports, $timed timed, in $file_name"
+}
+
+proc format_slack {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return none
+  }
+  return [format %.3f $value]
+}
