@@ -52,3 +52,30 @@ Clocks and ports
 registers, which the timing views carry as their clock-to-output and setup arcs; the insertion delay of each clock
 is in the README. Scan uses ``scan_en``, ``test_mode`` and 16 chains (``scan_in[i]`` to ``scan_out[i]``) on the south
 edge; in function ``scan_en`` and ``test_mode`` are held at 0.
+
+Accuracy of the timing views
+----------------------------
+
+``make model-timing`` checks the Liberty views against flat timing of the routed netlist. At each corner it
+times ``6_final.v`` with ``6_final.spef`` and ``bru_func.sdc``, and then ``bru_slow.lib`` or ``bru_fast.lib`` as
+the one cell of a top whose ports are driven and loaded as ``bru_func.sdc`` says (``tests/model_timing/top.sdc``).
+It prints the worst setup and hold slack of each port group, by prefix and by clock, in both, and fails where a
+group differs by more than 5 ps, unless ``tests/model_timing/accepted.txt`` lists the group with its reason and a
+limit. Set ``MODEL_TIMING_RESULTS`` to check the views of another results folder.
+
+The model's arcs start at its clock pins, while the budgets count from the mean clock arrival at the registers.
+In your top you must therefore move every port delay by the block's insertion delay at that corner. A maximum
+input delay grows by the late arrival of the reference register that ``bru_func.sdc`` chooses, and a minimum input
+delay by its early arrival. Output delays shrink by the same amounts. The check prints both arrivals for each
+clock.
+
+These properties of the views show in the check and have to be covered at the top:
+
+- ``write_timing_model`` leaves out on-chip variation, so the setup and hold arcs of the inputs are nominal. The
+  top's derates reach the clock-to-output arcs only.
+- Each output has one clock-to-output table, from its latest path, which the top also reads for hold. Hold at the
+  outputs therefore reads optimistic, most of all on the valid and ready outputs.
+- The bound on the reset synchronizer inputs leaves out the clock latency, which a setup arc always holds. The top
+  restates the bound on ``rst_n`` and ``cfg_rst_n``, and the reset group is accepted with that reason.
+
+The figures of the first runs are in ``runs/model_timing.rst``.

@@ -1,0 +1,124 @@
+Timing views against flat timing
+================================
+
+The first runs of ``make model-timing`` used development views, because no routed database existed yet. They
+were made from the placed database of an earlier build, with its chains stitched by ``flow/scan_stitch.tcl``, a
+clock tree built with the flow's tree settings (``flow/pre_cts.tcl`` and the macro clock hook of
+``flow/post_cts.tcl``, without timing repair) and parasitics from ``estimate_parasitics -placement`` written as
+SPEF. ``flow/timing_model.tcl`` wrote ``bru_slow.lib`` and ``bru_fast.lib`` from them unchanged. Every figure below
+is therefore an estimate on placement parasitics. A run took 102 to 118 s for SS and FF on 2 threads, of which
+each flat session took 37 s and 1.0 GB and each model session 6 s. A trial with a typical view added took 159 s.
+
+Results
+-------
+
+The check fails on these views. 11 of 74 group comparisons are within 5 ps or accepted::
+
+    FAIL: dig_ input setup at slow: model -2.0, flat -43.7, difference +41.7 ps, limit 5 ps
+    FAIL: prd_ output hold at slow: model 492.4, flat 188.8, difference +303.5 ps, limit 5 ps
+    FAIL: ul_ output setup at slow: model -69.2, flat -61.9, difference -7.3 ps, limit 5 ps
+    model_timing: FAIL, 11 of 74 group comparisons within 5 ps or accepted, 63 problems
+
+.. list-table:: Model minus flat, worst slack of the group in ps (without on-chip variation in parentheses)
+   :header-rows: 1
+
+   * - Groups
+     - Check
+     - SS
+     - FF
+   * - Inputs on clk (dig\_, prd\_, rot\_, ld\_, ul\_, scan\_)
+     - setup
+     - +23.4 to +41.7 (−1.5 to +4.8)
+     - +19.3 to +27.2 (+3.2 to +4.5)
+   * - Inputs on clk
+     - hold
+     - +17.4 to +25.7 (−4.1 to +2.4)
+     - +8.9 to +11.9 (−3.8 to −3.2)
+   * - Register port inputs
+     - setup, hold
+     - +8.2, +9.8 (+1.4, +2.2)
+     - +4.3, +5.2 (+0.4, +0.6)
+   * - Outputs
+     - setup
+     - −7.3 to +1.4 (−6.9 to +1.3)
+     - −7.9 to −3.7 (−7.6 to −3.5)
+   * - Output buses (dig\_, ul\_, scan\_, reg\_)
+     - hold
+     - +14.2 to +21.5
+     - +8.4 to +15.9
+   * - prd_ready, rot_ready, ld_ready
+     - hold
+     - +230.4 to +303.5
+     - +159.3 to +207.1
+   * - Resets (accepted)
+     - setup
+     - +387.2
+     - +256.2
+
+Causes
+------
+
+``write_timing_model`` leaves out on-chip variation. A model written with every derate set to 1 was identical to
+the flow's, apart from the library name. The top's derates scale the clock-to-output arcs, but the setup and hold
+arcs of the inputs are checks and stay nominal, so the inputs read optimistic by 5% of their data path and clock
+latency. Timed without derates on both sides, the inputs agree within 5 ps.
+
+Each output has a single clock-to-output table, taken from its latest path, and the top reads it for hold as well.
+For ``dig_valid`` at SS the table gives 772 ps at the port's 4.4 fF, from the path through the reset register,
+while its earliest path, from the valid register, arrives at 550 ps in flat timing.
+
+The outputs read 4 to 8 ps pessimistic for setup, with or without derates. At SS the table of ``dig_data[0]`` lies
+16 ps above the same path timed flat from the clock pin, while the top's BUFx4 reaches the model's clock pin, a
+lumped 22.6 fF, 8.5 ps sooner than it reaches the routed port net in flat timing (32.1 against 40.6 ps). A model
+written with the SPEF read again after the constraints lowered that table by 12.5 ps, but moved ``scan_out[3]``
+25 ps the other way, so this cause is not settled.
+
+The block bounds each reset synchronizer input with ``-ignore_clock_latency``, which no Liberty setup arc can
+express, since the arc holds the first stage's clock latency (an early arrival of 394 ps at SS and 254 ps at FF
+for ``rst_n``). The reset group is listed as accepted up to 500 ps. ``scan_in[6]``, which heads the cfg_clk chain
+under a bound of the same kind, is the largest single difference among the inputs on clk (+88.0 ps at SS), but
+another scan input sets the group's worst slack.
+
+The views were not changed. How the top covers on-chip variation on the block's input arcs and where it reads
+output hold are integration decisions, and the accepted list holds only the reset bound.
+
+Known-bad model
+---------------
+
+A copy of ``flow/timing_model.tcl`` that reads ``bru_func.sdc`` with its ``set_driving_cell`` lines was run by hand
+at both corners into a folder of its own, and the check was run on that folder. It fails too, and the driving
+cells show where the flow's model agreed:
+
+.. list-table:: Model minus flat in ps (without on-chip variation in parentheses)
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - Flow's model
+     - With driving cells
+   * - dig\_ outputs, SS
+     - setup
+     - −5.6 (−5.3)
+     - −44.4 (−42.3)
+   * - scan\_ outputs, SS
+     - setup
+     - −0.5 (−0.4)
+     - −39.1 (−37.2)
+   * - prd\_ inputs, SS
+     - setup
+     - +36.0 (−1.5)
+     - +66.6 (+29.1)
+   * - prd\_ inputs, SS
+     - hold
+     - +22.8 (+2.4)
+     - −9.2 (−29.5)
+   * - dig\_ outputs, FF
+     - setup
+     - −7.8 (−7.4)
+     - −21.7 (−20.7)
+
+Not checked
+-----------
+
+No routed database, extracted SPEF or views from ``make views`` were available, and the shift mode was not
+compared. The check must be run again on the routed block before its figures stand for the hand-off views.

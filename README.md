@@ -80,6 +80,7 @@ starts with `tool:` says so; there is none at present.
 | `make signoff` | the whole flow to GDS (clock tree, global and detailed route, ECO, fill, GDS, LEF and Liberty views), the project's own checks on the final database, then `signoff run` (about three hours on 8 threads; a detailed route needs about 25 GB) |
 | `make eco`, `make views` | the threshold-swap ECO on the routed database, and the Liberty views (`FLOW_START=eco` or `views` resumes there) |
 | `bash tests/scan/run.sh DATABASE` | the scan shift simulation through every chain of a stitched database or netlist |
+| `make model-timing` | the Liberty views against flat timing of the routed netlist at SS and FF, by port group (`MODEL_TIMING_RESULTS` names another results folder) |
 | `make model` | the Murphi models, outside CI (about four minutes) |
 
 The test command is `make ci`.
