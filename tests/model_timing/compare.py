@@ -116,7 +116,7 @@ def read_budgets(path):
 
 
 def compare_budgets(corner_dir):
-    # The top's port delays, less the block's insertion delay, must be the block's own budgets
+    # Take the insertion delay off the top's port delays
     flat_delays, flat_drivers, flat_loads, flat_others = read_budgets(corner_dir / "flat.sdc")
     model_delays, model_drivers, model_loads, model_others = read_budgets(corner_dir / "model_ocv.sdc")
     anchors = read_anchors(corner_dir / "anchors_ocv.tcl")
@@ -175,7 +175,7 @@ def worst(values):
 
 
 def summarize(names, views, check):
-    # Worst slack of the group in each view, and the port with the largest difference
+    # Find the worst slack and the largest port difference
     row = {}
     for view in VIEWS:
         row[f"model_{view}"] = worst(views[f"model_{view}"][name][check] for name in names)
@@ -208,7 +208,7 @@ def compare_corner(corner, corner_dir, accepted, lines):
         for view in VIEWS:
             views[f"{side}_{view}"] = read_ports(corner_dir / f"{side}_{view}.rpt")
 
-    # Same ports and kinds in every view
+    # Compare the ports and their kinds
     names = sorted(views["flat_ocv"])
     for key, ports in views.items():
         if sorted(ports) != names:
@@ -234,14 +234,14 @@ def compare_corner(corner, corner_dir, accepted, lines):
             elif len(set(present.values())) > 1:
                 problems.append(f"port {name}: {check} checked in {', '.join(k for k, v in present.items() if v)} only")
 
-    # Budgets, drivers and loads of the top against the block's constraints
+    # Compare budgets, drivers and loads
     clocks, budget_problems = compare_budgets(corner_dir)
     problems.extend(budget_problems)
     for name in timed:
         if not clocks.get(name):
             problems.append(f"port {name}: timed without a port delay")
 
-    # Groups by prefix and by clock, each split by direction
+    # Group by prefix and by clock, each by direction
     groups = {}
     for name in timed:
         direction = views["flat_ocv"][name]["direction"]
