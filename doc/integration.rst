@@ -1,54 +1,249 @@
 Gianfarrow-BRU integration notes
 ================================
 
-What the accelerator's top level gets from this block, and what it has to provide. The ports and their
-behaviour are in :doc:`interface`; the floorplan and clocking are in :doc:`specification`.
+The block ``bru`` is the blind-rotation engine of the accelerator, hardened as one flat ASAP7 block with an
+L-shaped outline. The top level places 32 of them, each beside its key-product partition, with the neighbour's
+twiddle store in the block's notch. What the ports do is specified in :doc:`interface`, and the floorplan and
+clocking are derived in :doc:`specification`. Every measured figure below comes from the release run, whose record
+gives its commit.
 
 Hand-off views
 --------------
 
-``make signoff`` builds every view from a clean checkout, in ``build/flow/results/asap7/bru/base``:
+``make signoff`` builds every view from a clean checkout. The LEF and Liberty views are committed under
+``views/`` with each release. The netlist, GDS, SPEF and database stay build outputs of ``make signoff`` in
+``build/flow/results/asap7/bru/base``, and the release record (``flow/release_record.py``) lists the size and
+SHA-256 of each file, so you can check a rebuild against it.
 
-.. list-table::
-   :header-rows: 1
+==================  ======================================  =====================================
+View                File                                    Written by
+==================  ======================================  =====================================
+LEF abstract        ``views/bru.lef``                       ``flow/abstract.tcl``
+Liberty, SS         ``views/bru_slow.lib``                  ``flow/timing_model.tcl``
+Liberty, TT         ``views/bru_typ.lib``                   ``flow/timing_model.tcl``
+Liberty, FF         ``views/bru_fast.lib``                  ``flow/timing_model.tcl``
+Netlist             ``6_final.v``                           the flow's finish stage
+Layout              ``6_final.gds``                         the flow's finish stage
+Parasitics          ``6_final.spef``                        the flow's finish stage
+Database            ``6_final.odb``                         the flow's finish stage
+Constraints         ``flow/constraints/bru_func.sdc``,      committed
+                    ``flow/constraints/bru_shift.sdc``
+==================  ======================================  =====================================
 
-   * - View
-     - File
-     - Made by
-   * - Layout
-     - ``6_final.gds`` (the macros as their LEF abstracts: the platform ships no layout of fakeram_256x128)
-     - the flow's finish stage
-   * - Abstract
-     - ``bru.lef``: the L-shaped outline as two obstruction rectangles on every layer, the notch left free,
-       pins on M2 to M7 and the supply straps on M9
-     - ``flow/abstract.tcl``
-   * - Timing
-     - ``bru_slow.lib`` and ``bru_fast.lib``, each written in a session with that corner alone, from the
-       functional constraints without the ports' driving cells
-     - ``flow/timing_model.tcl`` (``make views``)
-   * - Netlist
-     - ``6_final.v`` (physical-only cells left out)
-     - the flow's finish stage
-   * - Parasitics
-     - ``6_final.spef``, from the platform's extraction rules (one set serves both corners)
-     - the flow's finish stage
-   * - Constraints
-     - ``flow/constraints/bru_func.sdc`` and ``flow/constraints/bru_shift.sdc``, in ps and fF
-     - committed
+The abstract gives the bounding box as its size and obstructs the two rectangles of the L on every layer that the
+block uses, so the notch is free on every layer. The signal pins lie on the edges given below, and VDD and VSS are
+pins on the block's M9 straps.
 
-Outline and supplies
---------------------
+Each Liberty view is written from the final database and its SPEF in a session that loads that corner alone, so
+that a fast view never carries the slow corner's clock-to-output delays. The constraints are the functional mode's
+with the ports' driving cells left out, because your own drivers replace them. The clocks are propagated, so the
+arcs include the block's clock insertion delay. The macros have only a typical timing view, derated by 10% in the
+constraints, so every arc through a macro is an estimate at SS and FF.
 
-The die is an L: a 241.056 × 237.600 µm rectangle whose north-east quarter, from (120.528, 118.800) to the
-corner, is left to the neighbour's twiddle store. Nothing of the block lies in the notch on any layer. Signals use
-M2 to M7. VDD and VSS come as 1.6 µm straps on M9 (vertical) over an M8 mesh (horizontal), 21.6 µm apart; the top
-joins them from its own grid. The block's own static drop, fed over those M9 pins, is given in the README with the
-run that measured it; the 3% of the specification is shared with the top's grid.
+The GDS contains the macros as their LEF abstracts, because the platform ships no layout of fakeram_256x128. The
+netlist leaves out physical-only cells and contains the stitched scan chains. The SPEF comes from the platform's
+extraction rules, whose one set serves every corner. The constraints are in ps and fF, and they source the
+sign-off installation's ``sdc.tcl`` for the mean clock arrival that the port budgets count from.
 
-Clocks and ports
+Outline and pins
 ----------------
 
-``clk`` (869.5 ps) and ``cfg_clk`` (4 ns) are asynchronous. Port budgets count from the mean clock arrival at the
-registers, which the timing views carry as their clock-to-output and setup arcs; the insertion delay of each clock
-is in the README. Scan uses ``scan_en``, ``test_mode`` and 16 chains (``scan_in[i]`` to ``scan_out[i]``) on the south
-edge; in function ``scan_en`` and ``test_mode`` are held at 0.
+The die is a 241.056 × 237.600 µm rectangle with its north-east quarter removed. The notch runs from
+(120.528, 118.800) to the corner at (241.056, 237.600), and no cell, wire or strap of the block enters it. The die
+area is 42,956.2 µm², and the core is inset 2.16 µm from every edge of the L. The eight macros stand in one row
+along the south edge as four facing pairs.
+
+===================================  ==========================  ======  =====  ===============================
+Edge                                 Span (µm)                   Layers  Pins   Ports, from the start of the span
+===================================  ==========================  ======  =====  ===============================
+West                                 y = 89.24 to 235.60         M4, M6  282    ld\_, ul\_, rot\_
+Notch, east-facing (x = 120.528)     y = 120.80 to 235.60        M4, M6  389    dig\_
+Notch, north-facing (y = 118.800)    x = 122.528 to 239.056      M5, M7  517    prd\_
+South                                the four pair channels      M5, M7  113    see below
+===================================  ==========================  ======  =====  ===============================
+
+Within an interface the valid, ready and last pins come first, then the slot tag, then the data bits from bit 0
+upward. The pins are spread evenly over their span from its south or west end, each on a track of its layer, and
+consecutive pins alternate between the edge's two layers. On both notch edges the control and tag pins are
+therefore nearest the notch's inner corner, and lane 0 follows them. The pitch is about 0.30 µm for the digits,
+0.23 µm for the products and 0.52 µm on the west edge, where the load pins come first, then unload and rotation.
+
+The south pins sit in the channel between the two macros of each pair, in four groups from west to east, each
+bus from bit 0:
+
+1. scan_en, test_mode, scan_in[0] to scan_in[15]
+2. reg_req, reg_write, reg_addr, reg_wdata, cfg_clk, cfg_rst_n
+3. clk, rst_n, reg_ack, reg_rdata
+4. scan_out[0] to scan_out[15]
+
+Signals route on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry only the supply mesh. The abstract obstructs
+every layer over the L, so your routes must pass around the block or through the notch, where the digit and
+product wires also leave.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS. Its grid has M1 and M2 rails along the rows, M5 straps that cross the
+macros to collect their M4 stripes, and a mesh of horizontal M8 and vertical M9 straps. Every strap layer runs
+VDD and VSS in pairs. The M9 straps are the block's supply pins, and the LEF gives their positions.
+
+=====  ==========  =========  ==================  ===========  ==========
+Layer  Direction   Width      VDD to VSS spacing  Pair pitch   Offset
+=====  ==========  =========  ==================  ===========  ==========
+M9     vertical    1.6 µm     1.6 µm              21.6 µm      5.4 µm
+M8     horizontal  1.6 µm     1.6 µm              21.6 µm      5.4 µm
+M5     vertical    0.12 µm    0.072 µm            5.4 µm       0.3 µm
+=====  ==========  =========  ==================  ===========  ==========
+
+The specification allows a static drop of 3% on each rail. The block's own drop is measured with every M9 pin held
+at the ideal supply and each macro taken at 5 mW, so the drop of your grid up to those pins adds to it. Connect
+every M9 pin, and hold the drop at the block's pins within 3% less the block's own figure on that rail.
+
+=====  ===================================  ===================================
+Rail   Block's own drop (the release run)   Left for the top's grid
+=====  ===================================  ===================================
+VDD    |run:ir_drop_vdd|                    |run:ir_top_vdd|
+VSS    |run:ir_drop_vss|                    |run:ir_top_vss|
+=====  ===================================  ===================================
+
+Clocks and port budgets
+-----------------------
+
+=======  ========  =====================  ===============================================
+Clock    Period    Driving cell assumed   Use
+=======  ========  =====================  ===============================================
+clk      869.5 ps  BUFx4_ASAP7_75t_L      every datapath, store and stream register
+cfg_clk  4.0 ns    BUFx4_ASAP7_75t_L      register port, asynchronous to clk
+=======  ========  =====================  ===============================================
+
+Both clocks enter on the south edge. The constraints drive every other input with a BUFx2_ASAP7_75t_L and load
+every output with 4 fF. Drive each clock pin at least as strongly as a BUFx4_ASAP7_75t_L, because the tree and
+the insertion delays below were built behind that driver. The insertion delay is the mean clock arrival at the
+port registers, from the clock pin. Give it to your clock tree as the pin's insertion delay. Timing with the
+Liberty views needs nothing more, because their arcs already contain it.
+
+=======  ===========================  ===========================  ===========================
+Clock    SS (the release run)         TT (the release run)         FF (the release run)
+=======  ===========================  ===========================  ===========================
+clk      |run:clk_insertion_ss|       |run:clk_insertion_tt|       |run:clk_insertion_ff|
+cfg_clk  |run:cfg_clk_insertion_ss|   |run:cfg_clk_insertion_tt|   |run:cfg_clk_insertion_ff|
+=======  ===========================  ===========================  ===========================
+
+Every timed port is registered at the boundary. A budget is the part of the cycle that belongs to the top, counted
+from the mean clock arrival at the block's port registers. An input may arrive up to the budget after the edge,
+and an output leaves you the budget before the next edge. The minimum is 0 on both sides, so your side must meet
+its own hold. Setup is timed at SS and hold at FF. rst_n and cfg_rst_n are asynchronous and have no budget.
+
+=================  =======================  =======  ======  ==========================  ==========================
+Interface          Ports                    Clock    Budget  Worst setup slack, SS       Worst hold slack, FF
+=================  =======================  =======  ======  ==========================  ==========================
+Key-product        dig\_\*, prd\_\*         clk      350 ps  |run:slack_key_setup|       |run:slack_key_hold|
+Front-end streams  rot\_\*, ld\_\*, ul\_\*  clk      480 ps  |run:slack_front_setup|     |run:slack_front_hold|
+Register port      reg\_\*                  cfg_clk  2.0 ns  |run:slack_register_setup|  |run:slack_register_hold|
+=================  =======================  =======  ======  ==========================  ==========================
+
+The slacks are those of the release run, with extracted parasitics and 5% on-chip variation.
+
+Digit latency
+-------------
+
+A digit beat reaches the port 8 cycles after the earliest store read that contributes to it, for every rotation
+amount, when nothing contends (store idle, dig_ready high, and no product, load or unload traffic). The reads of
+its own beat are 7 cycles back, and the carry word or an unrotated word read with the beat before sets the 8. The
+specification's bound is 9 cycles, which keeps one cycle for a repeater stage in the read crossbar.
+
+Size the key-product partition's credit loop to the bound of 9 cycles, not to the present 8, so that such a stage
+needs no change at the top. While dig_ready is low the block stops issuing reads and keeps the beats already past
+issue in its skid buffer, so no beat is lost, and they leave first when dig_ready rises again. Without contention
+the first beat of a step is valid at most 12 cycles after its rotation word is taken, and the 128 beats follow on
+consecutive cycles except for one idle cycle between beats 63 and 64.
+
+The block completes a step of every slot within 1,300 cycles when the partition returns a step's first product
+at most 639 cycles after the step's last digit beat and sends the products without bubbles. Each product bubble in
+a round takes about two cycles off that allowance.
+
+Reset
+-----
+
+The block has two active-low resets, each synchronized into its own domain, so you may assert them
+asynchronously. Bring the block up in this order:
+
+1. Start both clocks, since the minimum length counts cycles of both.
+2. Assert rst_n together with the key-product partition's reset, and cfg_rst_n.
+3. Hold both for at least 64 ns (16 cfg_clk cycles, 74 clk cycles), then release them.
+4. Load every slot, because rst_n does not clear the store, and then send rotation words.
+
+A reset takes effect two edges of its clock after it is first sampled low, and the ports take or offer transfers
+again from the cycle after the second edge that samples it high. rst_n clears the slot states, the stream
+buffers, the pipeline, the outstanding steps, ERROR, STEPS and SCRATCH. The partition must be reset with it,
+because products returned for a step in flight would be taken as the result of a new step, and no tag can tell
+them apart. cfg_rst_n resets only the cfg_clk side of the register port, may be asserted alone, and leaves the
+streams and registers as they are. The ports during a reset and the outcome of a register access that overlaps
+one are given in :doc:`interface`, sections Resets at the ports and Where requests meet.
+
+Register map
+------------
+
+The host reaches the registers through the four-phase port on cfg_clk. reg_addr is a word index, and reg_rdata
+is valid while reg_ack is 1.
+
+====  =======  ======  ===========  =====================================================================
+Addr  Name     Access  Reset        Fields
+====  =======  ======  ===========  =====================================================================
+0x00  ID       RO      0x0001_0410  [7:0] lanes (16), [15:8] slots (4), [31:16] revision (1)
+0x01  STATUS   RO      0            [2:0], [6:4], [10:8], [14:12] state of slots 0 to 3, [18:16] outstanding steps
+0x02  ERROR    RW1C    0            [0] product tag mismatch, [1] reserved rotation bits set, [2] unmapped address
+0x03  STEPS    RO      0            completed steps, counted at each last write-back, wrapping at 2^32
+0x04  SCRATCH  RW      0            32 bits with no function in the datapath
+====  =======  ======  ===========  =====================================================================
+
+Unused bits read 0. Any other address reads 0, ignores writes and sets ERROR bit 2. A write to a read-only
+register is ignored and sets no error bit.
+
+Scan
+----
+
+The block has full scan in 16 chains, balanced to within one flip-flop and stitched by location after placement.
+Chain i runs from scan_in[i] through an input buffer along the i-th of 16 strips from the west, and ends on
+scan_out[i] through an output buffer. In the release run the chains hold |run:scan_flops| flip-flops,
+|run:scan_chain_lengths| a chain. The ASAP7 scan flip-flop has only an inverted output, so every link inverts, and
+your pattern generator must take the order and polarity of each chain from the final netlist.
+
+The cfg_clk flip-flops form the head of one chain, the one whose strip holds most of them. A lock-up latch
+(DLLx1_ASAP7_75t_L) clocked by cfg_clk joins them to the clk flip-flops behind, and passes each bit half a cycle
+late, so that both clocks can shift together. Every scan output therefore comes from a clk flip-flop, and no chain
+ends on the first stage of a synchronizer.
+
+The shift mode (``bru_shift.sdc``) asks this of the tester:
+
+===========================================================  ====================================
+Item                                                         Requirement
+===========================================================  ====================================
+scan_en, test_mode                                           1
+clk, cfg_clk                                                 10 ns (100 MHz) each, in phase
+Input delay on scan_in, rst_n, cfg_rst_n, every other input  0 to 2.0 ns after the edge
+Output delay on scan_out and every other output              0 to 2.0 ns before the next edge
+===========================================================  ====================================
+
+The delays count from the mean clock arrival at the registers, as in function, so an output is valid in the last
+2 ns of each shift cycle. scan_en holds every clock gate open. test_mode bypasses both reset synchronizers, so
+rst_n and cfg_rst_n act directly during capture. In function, hold scan_en and test_mode at 0. The scan ports are
+then timed against clk with the front-end budget of 480 ps, and scan_out shows the last flip-flop of its chain,
+so leave it unused.
+
+Power
+-----
+
+The power below is the sign-off's estimate on the final database of the release run, with the activity of the
+bench's sustained workload (eight steps on every slot with random amounts, key-product latency 512, seed 1) from a
+simulation without cell delays. Each macro is counted at the specification's 5 mW plus its Liberty figure, so the
+macro share is an estimate and not a model of the memory.
+
+===========================================  =======================
+Part                                         Power (the release run)
+===========================================  =======================
+Eight fakeram_256x128 macros                 |run:power_macros|
+Standard cells and wires                     |run:power_rest|
+Clock tree, within the line above            |run:power_clock_tree|
+Total                                        |run:power_total|
+===========================================  =======================
