@@ -78,11 +78,23 @@ macro (4t − q) mod 8. The stream keeps the last word of each group, which is t
 
 The unrotated stream reads ahead. In beat t, each of the four macros that the rotated group leaves free reads the
 one word of words 4t to 4t + 7 that it holds. A word of beat t whose macro is busy in beat t was therefore read in
-beat t − 1. In beat 63 the free macros that hold no word of beat 63 stay idle.
+beat t − 1.
 
-Each polynomial starts with a prologue beat. It reads the carry word −q − 1 (mod 256) and those words of 0 to 3
-that lie in the macros of the beat 0 rotated group. The carry word lies in a macro that the beat 0 rotated group
-leaves free, so the accesses of the prologue never meet. A polynomial costs 65 issue cycles and a step 130.
+Each polynomial starts with a prologue beat, beat −1 of both streams. Of its reads, beat 0 uses the carry word
+−q − 1 (mod 256) and those words of 0 to 3 that lie in the macros of the beat 0 rotated group. The carry word lies
+in a macro that the beat 0 rotated group leaves free, so the accesses of the prologue never meet. A polynomial
+costs 65 issue cycles and a step 130.
+
+Every rotation issue enables all eight macros, each at the row of the stream that owns it in that beat, so seven
+reads of each polynomial feed no beat:
+
+- in the prologue, words −q − 4 to −q − 2 (mod 256) of its rotated group, and those of words 252 to 255 that lie
+  in its four unrotated macros
+- in beat 63, the unrotated macros that hold no word of beat 63, which read words 0 to 3 again after their row
+  pointer wraps
+
+These reads do not change the function, because every reader takes a read register only in the cycle after a read
+that it needs. They cost macro read power, 520 rotation reads a polynomial where 513 are needed (about 1.4% more).
 
 The rotated group of beat t + 1 takes exactly the macros that beat t left free, so the two groups of a beat never
 meet, at any amount, and each macro alternates between the streams from beat to beat. The address generator of
@@ -96,16 +108,17 @@ macro k keeps one row pointer for each stream, both added to the base row 64s + 
      - Value at the prologue
      - Advance
    * - Rotated
-     - (w_k mod 256) div 8, where w_k = −q − 1 + ((k + q + 1) mod 8) is the first word of the sequence
-       −q − 1, −q, ..., 255 − q that lies in macro k
+     - (w_k mod 256) div 8, where w_k = −q − 4 + ((k + q + 4) mod 8) is the first word of the sequence
+       −q − 4, −q − 3, ..., 251 − q that lies in macro k
      - By one after each rotated read, wrapping from 31 to 0
    * - Unrotated
-     - 0
-     - By one after each unrotated read
+     - 31 in a macro k ≥ 4 that reads the unrotated stream in the prologue (word k − 8), else 0
+     - By one after each unrotated read, wrapping from 31 to 0
 
 Every source word of beat t is read in beat t or t − 1, and one held group a stream is enough. The schedule walk
-(``model/schedule.py``) lists every access of every beat for all 2,048 amounts and checks the macros, the rows,
-the sources and the latency. Run it with ``--list AMOUNT`` to print one amount's accesses.
+(``model/schedule.py``) lists every read that a beat uses, for all 2,048 amounts, and checks the macros, the
+rows, the sources and the latency. It leaves out the seven reads above that feed no beat. Run it with
+``--list AMOUNT`` to print one amount's accesses.
 
 Update
 ~~~~~~
@@ -380,22 +393,25 @@ Modes
      - Both 10 ns from the tester
 
 The design has full scan in 16 chains, balanced to within one flip-flop and stitched by location after placement.
-scan_out is tied to 0 in the RTL until then. Where a chain passes from clk flip-flops to cfg_clk flip-flops or back,
-a lock-up latch joins them. A chain never ends on the first stage of a synchronizer, because that stage must drive
-only its second stage over a short wire. The clock gates are ASAP7 ICG cells behind bru_clock_gate with their test
-enable on scan_en, so every gate is open during shift. test_mode bypasses both reset synchronizers, and the domain
-resets then follow rst_n and cfg_rst_n directly, so the tester controls the resets during capture.
+scan_out is tied to 0 in the RTL until then. The stitched netlist drives scan_out[i] from the last flip-flop of chain
+i through a buffer, so in function it follows that flip-flop. Where a chain passes from clk flip-flops to cfg_clk
+flip-flops or back, a lock-up latch joins them. A chain never ends on the first stage of a synchronizer, because that
+stage must drive only its second stage over a short wire. The clock gates are ASAP7 ICG cells behind bru_clock_gate
+with their test enable on scan_en, so every gate is open during shift. test_mode bypasses both reset synchronizers,
+and the domain resets then follow rst_n and cfg_rst_n directly, so the tester controls the resets during capture.
 
 Floorplan
 ---------
 
 The outline is fixed at RTL freeze from the measured standard-cell area of the first synthesis, at a starting
-utilization of 46%. The core area is (standard-cell area + 11,236 µm² of macros) / 0.46. With the planning
-estimate of 7,000 µm² of cells that gives 39,643 µm².
+utilization of 46%. The core area is (standard-cell area + 11,236 µm² of macros) / 0.46. The plan took an estimate
+of 7,000 µm² of cells, which gives 39,643 µm².
 
 The outline is an L, a rectangle of W × H with its north-east quarter (W/2, H/2) to (W, H) notched out for the
-neighbor's twiddle store. No cell, wire or strap enters the notch. The L covers 3/4 of W × H, so a square outline
-needs W = H = 230 µm.
+neighbor's twiddle store. No cell, wire or strap enters the notch. The L covers 3/4 of W × H, so the plan's core
+needs a square of W = H = 230 µm. The outline frozen in ``flow/floorplan.py`` is W = 241.056 µm by H = 237.600 µm,
+and the core is inset 2.16 µm from every edge of the L. The standard cells of the frozen netlist and the macros
+fill 45.9% of its 40,907 µm² core.
 
 .. list-table::
    :header-rows: 1
@@ -404,23 +420,64 @@ needs W = H = 230 µm.
    * - Region
      - Contents
    * - South half, along the south edge
-     - The eight macros in one row, flush with the south edge, as four facing pairs. The left macro of each pair
-       is mirrored so that its pins face its partner, and the channel between them holds the address, write-data
-       and read registers of both
+     - The eight macros in one row on the south core edge, as four facing pairs of macros i and i + 4, which
+       share update word i. The left macro of each pair is mirrored so that its pins face its partner, and the
+       channel between them holds the address, write-data and read registers of both
    * - Band between the macro row and y = H/2
      - Read crossbar and group registers near x = W/2, update adders under the product pins in the east
    * - North-west quadrant, east side
      - Alignment, rotator, decomposer, skid buffer and digit registers, lane 0 at the bottom
    * - North-west quadrant, west side
      - Scheduler near the band, rotation, load and unload ports at the west edge, registers
-   * - South edge, between the pairs
-     - Register port, synchronizers, clock and reset entry, scan ports
+   * - South edge, at the mouth of each channel
+     - Pins of the register port, clocks, resets and scan
 
-A macro is 16.72 × 84 µm with its signal pins on one long edge on M4, and the eight cover 11,236 µm². The row is
-about 158 µm wide with a 6 µm channel in each pair. A channel holds the 532 registers of its two macros (8 address,
-2 control, 128 write-data and 128 read bits each), about 194 µm² of scan flip-flops. The remaining 72 µm of the
-width are spread as gaps between the pairs, which carry the south-edge pins and the routes out of the row. Above
-the 84 µm row and a 2 µm halo, the band is about 29 µm high up to y = H/2 = 115 µm.
+A macro is 16.72 × 84 µm with its signal pins on one long edge on M4, and the eight cover 11,236 µm². A channel
+must hold the 532 registers of its two macros (8 address, 2 control, 128 write-data and 128 read bits each), about
+194 µm² of scan flip-flops. The plan packed the row into about 158 µm with a 6 µm channel in each pair, and spread
+the remaining 72 µm of the width as gaps between the pairs for the south pins and the routes out of the row.
+
+The built row spans the core instead. The pairs are set 2.16 µm apart, which becomes 2.29 µm once the macros are
+snapped to the 0.432 µm placement grid, and the rest of the width goes into the channels. The east macro of the
+last pair is placed against the east core edge, 0.128 µm short of it on the grid, so that pair's channel is
+narrower. The south pins are spread over the mouth of each channel, 1.08 µm of macro halo and 1.5 µm of margin
+in from each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Plan
+     - As built
+   * - Outline W × H
+     - 230 × 230 µm
+     - 241.056 × 237.600 µm
+   * - H/2
+     - 115 µm
+     - 118.8 µm
+   * - Core area
+     - 39,643 µm²
+     - 40,907 µm²
+   * - Macro row, west to east
+     - About 158 µm
+     - 236.6 µm
+   * - Channel in each pair
+     - 6 µm
+     - 24.32 µm, 23.02 µm in the east pair
+   * - Gap between pairs
+     - 72 µm in all
+     - 2.29 µm each
+   * - South pins
+     - In the gaps between the pairs
+     - In the channels
+   * - Band above the macro row
+     - About 29 µm
+     - 31.6 µm
+
+The plan's band counted an 84 µm row and a 2 µm halo up to y = H/2. As built, the macros stand on the core edge
+at y = 2.16 µm and their 1.08 µm row halo ends at y = 87.24 µm, which leaves 31.6 µm up to H/2 = 118.8 µm. Under
+the notch the core stops 2.16 µm below H/2, so the band has 29.4 µm of rows there.
 
 .. list-table::
    :header-rows: 1
@@ -447,12 +504,24 @@ the 84 µm row and a 2 µm halo, the band is about 29 µm high up to y = H/2 = 1
      - 113
      - M5, M7
 
-The digit pins take 115 µm at a pitch of about 0.30 µm, and the product pins 115 µm at about 0.22 µm, both well
-above the track pitch of their layers. In ASAP7, M4 and M6 run horizontally and M5 and M7 vertically, so the pins
-of each edge leave it at right angles. Pins are ordered with lane 0 nearest the inner corner of the notch.
+In ASAP7, M4 and M6 run horizontally and M5 and M7 vertically, so the pins of each edge leave it at right angles.
+The pins of an edge are spread evenly from its south or west end, each on a track of its layer, and consecutive
+pins alternate between the edge's two layers. Within an interface the valid, ready and last pins come first, then
+the slot tag, then the data bits from bit 0 upward. On both notch edges the control and tag pins are therefore
+nearest the inner corner of the notch, and lane 0 follows them. The digit pins take 114.8 µm at a pitch of about
+0.30 µm and the product pins 116.5 µm at about 0.23 µm, both well above the track pitch of their layers. On the
+west edge the load pins come first from the south, then unload and rotation. The south pins form four groups,
+one to a channel, from west to east:
 
-Signals route on M1 to M7. Over the macros M5 to M7 are free, because the macro obstructions stop at M4, so M6
-carries most of the 1,024-bit read bus along the band. The power grid uses M1 and M2 rails along the rows, M5
-straps that cross every macro to collect its M4 supply stripes and continue over the core, and a mesh of M8
-horizontal and M9 vertical straps that carries no signal. Each macro is taken at 5 mW, and the static drop must
-stay within 3% on VDD and on VSS. Both clocks enter on the south edge.
+1. scan_en, test_mode and scan_in
+2. The register port inputs, cfg_clk and cfg_rst_n
+3. clk, rst_n, reg_ack and reg_rdata
+4. scan_out
+
+Signals route on M2 to M7 and clock nets on M4 to M7, whose lower resistance keeps the clock tree near the M5 wire
+estimate that it is built against. M1 is used only inside the cells and for the power rails. Over the macros M5 to
+M7 are free, because the macro obstructions stop at M4, so M6 carries most of the 1,024-bit read bus along the
+band. The power grid uses M1 and M2 rails along the rows, M5 straps that cross every macro to collect its M4
+supply stripes and continue over the core, and a mesh of M8 horizontal and M9 vertical straps that carries no
+signal. Each macro is taken at 5 mW, and the static drop must stay within 3% on VDD and on VSS. Both clocks enter
+on the south edge.
