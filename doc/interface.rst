@@ -192,7 +192,8 @@ Ports
      - out
      - 16
      - shift
-     - Scan chain outputs, tied to 0 in the RTL
+     - Scan chain outputs. Tied to 0 in the RTL, and in the final netlist scan_out[i] is the last flip-flop of
+       chain i through a buffer, so it changes with that flip-flop in function
 
 Every timed port is registered at the boundary. An input goes first into a flip-flop, and a valid or ready input
 may also drive the enable of the output register that it holds. An output comes from a flip-flop, except that
@@ -379,7 +380,8 @@ Resets at the ports
    * - dig_data, dig_slot, dig_last, ul_data, ul_slot, reg_rdata
      - Undefined while their valid or acknowledge is 0
    * - scan_out
-     - 0
+     - Not set by either reset. In the final netlist each scan_out shows the last flip-flop of its chain, which
+       need not be one that a reset clears. It is 0 only in the RTL, before the chains are stitched
 
 When rst_n is first sampled low at clk edge e0, the reset register is 1 after edge e1. Transfers at e0 and e1
 complete normally and are lost with the state, and from the cycle after e1 every clk-domain valid and ready output
