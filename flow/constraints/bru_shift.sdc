@@ -35,8 +35,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Port budgets against the mean clock arrival at the registers
-# The tester applies every input and strobes every output 2 ns after its clock edge, a fifth of the
-# shift period, which leaves 8 ns for the wire to and from each chain end and keeps port hold at zero.
+# The tester applies every input within 2 ns after its clock edge and strobes every output within the
+# 2 ns before the next edge, a fifth of the shift period each. That leaves 8 ns for the wire to and
+# from each chain end and keeps port hold at zero.
 source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]
 set configuration [at_mean_arrival cfg_clk]
