@@ -53,8 +53,9 @@ of the slot scheduler, the full RTL (frozen), the top-level bench (twelve runs, 
 and on the synthesized and final netlists), coverage (99.6% of lines, 99.0% of branches, in CI) and mutants (29 of
 30, 20 of 20 in control logic), the four-state check, constraints by mode, the floorplan, scan (16 chains of 742
 or 743, shift simulation passing on the final netlist), clock tree, routing with zero global-route overflow, the
-threshold-swap ECO on the routed database, fill, GDS, the LEF abstract with the L outline, Liberty views at both
-corners, and a whole sign-off run in both modes at the slow, typical and fast corners.
+threshold-swap ECO on the routed database, fill, GDS, the LEF abstract with the L outline, Liberty views at SS,
+TT and FF (`bru_slow.lib`, `bru_typ.lib`, `bru_fast.lib`; full-2 predates the TT view), and a whole sign-off run
+in both modes at the slow, typical and fast corners.
 
 Open: setup (−25.0 ps) and hold (−4.06 ps) after the ECO, 16 pins over the Liberty slew limit, two scan inputs without an input buffer, the clock-pin slew at TT (122 ps against 60 on 40 pins) and the clock arrival of two port registers (54.3 ps from the mean against 43.5), each in `signoff/pending` with its cause and fix. A rerouting ECO failed on this database (`runs/full.rst`); the fixes that need new cells belong to the stages before routing, for the next pass. In the final run 29 of 30 drawn mutants were caught, and 20 of 20 in
 control logic. The survivor holds the advance term of the stage X data gate at 1, which the issue rule already
@@ -79,7 +80,7 @@ starts with `tool:` says so; there is none at present.
 | `make bench` | `signoff run signoff/bru.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, placement and scan stitching into `build/flow` (each stage is redone only when its inputs change) |
 | `make signoff` | the whole flow to GDS (clock tree, global and detailed route, ECO, fill, GDS, LEF and Liberty views), the project's own checks on the final database, then `signoff run` (about three hours on 8 threads; a detailed route needs about 25 GB) |
-| `make eco`, `make views` | the threshold-swap ECO on the routed database, and the Liberty views (`FLOW_START=eco` or `views` resumes there) |
+| `make eco`, `make views` | the timing ECO on the routed database, which swaps threshold voltages and adds hold and slew buffers that `flow/eco_apply.tcl` places and routes in an incremental global route, and the Liberty views at SS, TT and FF (`bru_slow.lib`, `bru_typ.lib`, `bru_fast.lib`; `FLOW_START=eco` or `views` resumes there) |
 | `bash tests/scan/run.sh DATABASE` | the scan shift simulation through every chain of a stitched database or netlist |
 | `make model-timing` | the Liberty views against flat timing of the routed netlist at SS and FF, by port group (`MODEL_TIMING_RESULTS` names another results folder) |
 | `make model` | the Murphi models, outside CI (about four minutes) |
