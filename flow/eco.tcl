@@ -261,14 +261,14 @@ set text [sta::redirect_string_end]
 foreach line [split $text \n] {
   if {[string match *VIOLATED* $line]} {
     set pin [get_pins -quiet [bru_escape [lindex $line 0]]]
-    if {$pin ne "" && [get_property $pin direction] eq "input" && ![bru_skip [get_cells -of_objects $pin]]} {
+    if {$pin ne "" && [get_property $pin direction] eq "input"} {
       dict lappend slew_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
     }
   }
 }
 dict for {net loads} $slew_pins {
   set driver [get_pins -of_objects [get_nets [bru_escape $net]] -filter "direction == output"]
-  if {[llength $driver] != 1} {
+  if {[llength $driver] != 1 || [bru_skip [get_cells -of_objects $driver]]} {
     continue
   }
   lassign [bru_location $driver] dx dy

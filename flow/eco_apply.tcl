@@ -84,8 +84,7 @@ if {[llength $commands] > 0} {
   }
   global_route -end_incremental
   puts "bru: [llength $commands] buffers placed, [llength $touched] nets to route"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) \
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -or_seed $::env(OR_SEED) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
