@@ -93,12 +93,11 @@ set_max_delay 869.5 -ignore_clock_latency -from $to_configuration -to [get_clock
 set_false_path -hold -from $to_configuration -to [get_clocks cfg_clk]
 
 # Scan paths between the clocks
-# The cfg_clk flip-flops head one chain, chosen by placement in flow/scan_chains.py, so its scan_in,
-# which has a clk budget, feeds them and the chain passes to clk through a lock-up latch on cfg_clk.
-# scan_en is 0 here, so these paths carry no function, but the scan flop's SI arc is still timed. They
-# cross between the asynchronous clocks. Every scan input gets the register port's 2 ns bound, since
-# the head can change with placement. The bound counts the 480 ps input delay and the wire from the
-# south edge to the cfg_clk flip-flops; the latch gets the bound of the other crossings.
+# Chain 6 starts with the cfg_clk flip-flops on scan_in[6], which has a clk budget, and passes to clk
+# through a lock-up latch on cfg_clk. scan_en is 0 here, so these paths carry no function, but the scan
+# flop's SI arc is still timed. They cross between the asynchronous clocks. The scan input keeps the
+# register port's 2 ns bound, because it counts its 480 ps input delay and the wire from the south edge
+# to the cfg_clk flip-flops; the latch gets the bound of the other crossings.
 set scan_heads [get_ports {scan_in[*]}]
 set_max_delay 2000 -ignore_clock_latency -from $scan_heads -to [get_clocks cfg_clk]
 set_false_path -hold -from $scan_heads -to [get_clocks cfg_clk]
