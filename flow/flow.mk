@@ -135,3 +135,60 @@ FLOW_FIGURES_STAGE ?= 6_final
 figures:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_figures.tcl RUN_LOG_NAME_STEM=figures \
 	  BRU_FIGURES_DB=$(FLOW_RESULTS)/$(FLOW_FIGURES_STAGE).odb BRU_FIGURES_DIR=$(FLOW_BUILD)/figures
+
+# Timing correlation of the stage estimates with the routed database
+# Setup at the slow corner on the worst 200 endpoints and hold at the fast corner on the worst 100,
+# one stage database a session. The latest stage present picks the endpoints, and every earlier
+# stage must time the same ones. CORRELATION_RESULTS may name another build's results, which are
+# only read.
+CORRELATION_RESULTS ?= $(FLOW_RESULTS)
+CORRELATION_DIR ?= $(FLOW_BUILD)/correlation
+CORRELATION_STAGES = 6_final 5_1_grt 4_cts 3_place
+
+.PHONY: correlation
+
+correlation:
+	mkdir -p $(CORRELATION_DIR)
+	rm -f $(CORRELATION_DIR)/setup_* $(CORRELATION_DIR)/hold_* $(CORRELATION_DIR)/correlation*
+	stages=""; \
+	for stage in $(CORRELATION_STAGES); do \
+	  if [ -f $(CORRELATION_RESULTS)/$$stage.odb ]; then \
+	    stages="$$stages $$stage"; \
+	  else \
+	    echo "correlation: $$stage.odb missing from $(CORRELATION_RESULTS)"; \
+	  fi; \
+	done; \
+	if [ -z "$$stages" ]; then \
+	  echo "correlation: no stage database in $(CORRELATION_RESULTS)"; \
+	  exit 1; \
+	fi; \
+	for check in setup hold; do \
+	  if [ $$check = setup ]; then corner=slow; count=200; else corner=fast; count=100; fi; \
+	  reference=1; \
+	  for stage in $$stages; do \
+	    $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_DIR)/report_correlation.tcl \
+	      BRU_STAGE=$$stage BRU_CHECK=$$check BRU_CORRELATION_COUNT=$$count BRU_CORRELATION_REFERENCE=$$reference \
+	      BRU_CORRELATION_RESULTS=$(CORRELATION_RESULTS) BRU_CORRELATION_DIR=$(CORRELATION_DIR) \
+	      RUN_LOG_NAME_STEM=correlation_$${check}_$$stage || exit 1; \
+	    reference=0; \
+	  done; \
+	done; \
+	python3 $(FLOW_DIR)/correlation.py $(CORRELATION_DIR) $$stages
+
+# Clock tree breakdown
+# Insertion and skew by sink kind and by clock gate, local skew of the worst paths, clock slew and
+# the tree's cells, at each corner in a session of its own. CLOCK_STAGE names the database (4_cts,
+# 5_1_grt or 6_final), CLOCK_RESULTS the results folder, which is only read.
+CLOCK_STAGE ?= 4_cts
+CLOCK_RESULTS ?= $(FLOW_RESULTS)
+CLOCK_DIR ?= $(FLOW_BUILD)/clocks
+
+.PHONY: clock_report
+
+clock_report:
+	rm -f $(CLOCK_DIR)/clocks_$(CLOCK_STAGE)_*
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_DIR)/report_clocks.tcl BRU_STAGE=$(CLOCK_STAGE) \
+	    BRU_CLOCK_RESULTS=$(CLOCK_RESULTS) BRU_CLOCK_DIR=$(CLOCK_DIR) \
+	    RUN_LOG_NAME_STEM=clocks_$(CLOCK_STAGE)_$$corner || exit 1; \
+	done
