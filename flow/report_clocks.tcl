@@ -293,6 +293,10 @@ foreach inst [$block getInsts] {
   }
 }
 set clock_buffer_count [tcl::mathop::+ 0 {*}[dict values $clock_buffers]]
+if {$clock_buffer_count == 0} {
+  lappend failures clock_buffers
+  puts "clocks: FAIL no buffer or inverter drives a clock net, so $database holds no tree"
+}
 lappend text ""
 lappend text [format "Slew: %.1f ps at most on a sink clock pin (%s), %.1f ps on the tree's own inputs (%s)" \
   $sink_slew $sink_pin $tree_slew $tree_pin]
