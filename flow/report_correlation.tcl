@@ -44,8 +44,10 @@ read_sdc $::env(BRU_FLOW)/constraints/bru_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Rebuild the parasitics that the stage saw
-# The placement estimate is written out as SPEF, so that every stage's wires are read from one
-# format. The tree stage estimates clock wires on M5, as its hook does.
+# Each estimate is also written as SPEF, from which the wire resistance and capacitance are summed
+# as they are from the routed stage's extraction. Timing stays on the estimate in memory, because
+# the SPEF read back moved the worst slack of a global-route estimate by 2 ps. The tree stage
+# estimates clock wires on M5, as its hook does.
 switch $stage {
   3_place {
     set parasitics "placement estimate"
