@@ -180,18 +180,22 @@ foreach clock_name {clk cfg_clk} {
   lappend text ""
 }
 
-# Take the local skew of the worst timed paths
-# Only paths between two clocked cells count. Ports, and the crossings bounded with
-# -ignore_clock_latency, have no clock pair. Both ends use the same late arrival as the insertion
-# figures, so the skew carries neither the early and late split nor the CRPR credit of the check.
+# Take the local skew of the worst paths between registers
+# Port paths are left out, since at the fast corner the port budgets hold every one of the worst
+# setup paths, and so are the crossings bounded with -ignore_clock_latency. Both ends use the same
+# late arrival as the insertion figures, so the skew carries neither the early and late split nor
+# the CRPR credit of the check.
 set local_figures {}
+set launch_pins [all_registers -clock_pins]
+set capture_pins [all_registers -data_pins]
 foreach {check path_delay} {setup max hold min} {
   set skews {}
   set pairs {}
   set skipped 0
   # Copy each path's figures out first, because a later timer query can free the path objects
   set ranked {}
-  foreach path [find_timing_paths -path_delay $path_delay -group_path_count $path_count -endpoint_path_count 1] {
+  foreach path [find_timing_paths -from $launch_pins -to $capture_pins -path_delay $path_delay \
+                  -group_path_count $path_count -endpoint_path_count 1] {
     set start [get_cells -quiet -of_objects [get_property $path startpoint]]
     set end [get_cells -quiet -of_objects [get_property $path endpoint]]
     lappend ranked [list [get_property $path slack] [$path is_path_delay] \
@@ -223,7 +227,7 @@ foreach {check path_delay} {setup max hold min} {
   lappend local_figures $check [json_object [list paths [llength $skews] skipped $skipped \
     min_ps [dict get $figures min_ps] max_ps [dict get $figures max_ps] mean_ps [dict get $figures mean_ps] \
     largest [json_list $extremes]]]
-  lappend text [format "Local skew, worst %d %s paths: %d pairs (%d without a clock pair), %.1f to %.1f ps, mean %.1f" \
+  lappend text [format "Local skew, worst %d %s paths between registers: %d pairs (%d skipped), %.1f to %.1f ps, mean %.1f" \
     $path_count $check [llength $skews] $skipped [dict get $figures min_ps] [dict get $figures max_ps] \
     [dict get $figures mean_ps]]
 }
