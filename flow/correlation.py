@@ -362,8 +362,9 @@ def main():
     missing = [stage for stage in STAGE_ORDER if stage not in stages]
     lines = ["Stage timing correlation", ""]
     lines.append(f"Stages read: {', '.join(stages)}. Missing: {', '.join(missing) if missing else 'none'}.")
-    lines.append("Constraints: flow/constraints/bru_func.sdc read in every session, with its port budgets taken "
-                 "against that stage's mean clock arrival.")
+    lines.append("Constraints: flow/constraints/bru_func.sdc with ideal clocks at placement, whose 3_place.sdc is a "
+                 "copy of the floorplan's, and from the tree on the SDC that each stage wrote, whose port budgets "
+                 "refer to the clock pin that the tree stage found at the mean arrival.")
     lines.append("")
     try:
         for check in CHECKS:

@@ -18,16 +18,21 @@ if {$stage ni {4_cts 5_1_grt 6_final}} {
   error "clocks: $stage has no clock tree, use 4_cts, 5_1_grt or 6_final"
 }
 set database $results/$stage.odb
-if {![file exists $database]} {
-  error "clocks: $database missing"
+set constraints $results/$stage.sdc
+foreach input [list $database $constraints] {
+  if {![file exists $input]} {
+    error "clocks: $input missing"
+  }
 }
 file mkdir $output
 
-# Read the database, the functional constraints and the parasitics
+# Read the database, the constraints that the stage wrote and the parasitics
 puts "clocks: $stage at $corner, reading $database"
 read_db $database
-set ::clock_tree_built 1
-read_sdc $::env(BRU_FLOW)/constraints/bru_func.sdc
+read_sdc $constraints
+if {![get_property [get_clocks clk] is_propagated]} {
+  error "clocks: $constraints leaves clk ideal"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef $results/$stage.spef
 if {$stage eq "6_final"} {

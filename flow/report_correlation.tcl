@@ -24,8 +24,11 @@ if {$check ni {setup hold}} {
 }
 set path_delay [dict get {setup max hold min} $check]
 set database $results/$stage.odb
-if {![file exists $database]} {
-  error "correlation: $database missing"
+set constraints [expr {$stage eq "3_place" ? "$::env(BRU_FLOW)/constraints/bru_func.sdc" : "$results/$stage.sdc"}]
+foreach input [list $database $constraints] {
+  if {![file exists $input]} {
+    error "correlation: $input missing"
+  }
 }
 set spef $results/6_final.spef
 if {$stage eq "6_final" && ![file exists $spef]} {
@@ -34,13 +37,17 @@ if {$stage eq "6_final" && ![file exists $spef]} {
 file mkdir $output
 set prefix $output/${check}_$stage
 
-# Read the database and the functional constraints
-# Placement ran with ideal clocks, and every stage from the tree on with propagated clocks.
+# Read the database and the constraints that the stage timed with
+# From the tree on, each stage wrote the SDC that it timed with. Its port budgets refer to the
+# register clock pin that the tree stage found at the mean arrival, while a fresh read would pick
+# a pin again in each session and at each corner (16 ps on the tree stage's worst port slack). The
+# placement stage's 3_place.sdc is a copy of the floorplan's and lacks the lock-up latch's bound,
+# so placement reads the functional constraints with ideal clocks, as its hook did.
 puts "correlation: $stage $check at $corner, reading $database"
 read_db $database
-set ::clock_tree_built [expr {$stage ne "3_place"}]
-set clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]
-read_sdc $::env(BRU_FLOW)/constraints/bru_func.sdc
+set ::clock_tree_built 0
+read_sdc $constraints
+set clocks [expr {[get_property [get_clocks clk] is_propagated] ? "propagated" : "ideal"}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Rebuild the parasitics that the stage saw
@@ -246,6 +253,7 @@ puts $channel "clocks\t$clocks"
 puts $channel "parasitics\t$parasitics"
 puts $channel "parasitics_file\t$parasitics_file"
 puts $channel "database\t$database"
+puts $channel "constraints\t$constraints"
 puts $channel "reference\t$reference"
 puts $channel "endpoints\t[llength $endpoints]"
 puts $channel "worst_slack_ps\t[format %.3f $worst_slack]"
