@@ -56,6 +56,9 @@ def decompose(check, clocks):
     first = points[0]
     if first.get("instance"):
         cells += picoseconds(first["arrival"]) - launch
+    else:
+        # An input port launches at its arrival, the budget plus its reference pin's latency
+        launch = picoseconds(first["arrival"])
     for previous, point in zip(points, points[1:]):
         delay = picoseconds(point["arrival"]) - picoseconds(previous["arrival"])
         if point.get("instance") and point["instance"] == previous.get("instance"):
@@ -193,7 +196,7 @@ def correlate(folder, stages, check, lines):
         header += [f"change_{earlier}_to_{later}" for earlier, later in steps]
         header += [f"{reference}_minus_{stage}" for stage in estimates]
         for stage in stages:
-            header += [f"skew_{stage}", f"cells_{stage}", f"wires_{stage}"]
+            header += [f"launch_{stage}", f"capture_{stage}", f"cells_{stage}", f"wires_{stage}"]
         writer.writerow(header)
         for name in endpoints:
             row = [name, paths[reference][name]["startpoint"]]
@@ -202,7 +205,7 @@ def correlate(folder, stages, check, lines):
             row += [number(paths[reference][name]["slack"] - paths[stage][name]["slack"]) for stage in estimates]
             for stage in stages:
                 figures = paths[stage][name]
-                row += [number(figures["skew"]), number(figures["cells"]), number(figures["wires"])]
+                row += [number(figures[field]) for field in ("launch", "capture", "cells", "wires")]
             writer.writerow(row)
 
     # Measure the reference wires on every stage
@@ -324,7 +327,9 @@ def correlate(folder, stages, check, lines):
                      f"{key[0]}")
         lines.append(f"{'':>24}{'; '.join(cells_text)}")
     lines.append("")
-    lines.append(f"Tables: {endpoint_csv.name}, {net_csv.name}")
+    lines.append(f"Tables: {endpoint_csv.name}, {net_csv.name}. The clock share is the change of capture less launch "
+                 "latency, and a path from an input port launches at the port's arrival (its budget plus the "
+                 "latency of its reference pin).")
     lines.append("")
 
 
