@@ -57,6 +57,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 
+# Write JSON values
 proc json_list {items} {
   return "\[[join $items {, }]\]"
 }

@@ -76,9 +76,8 @@ switch $stage {
     # from nets that its repair rerouted incrementally.
     set parasitics "global route estimate, database routed again with the stage's settings"
     source $::env(BRU_FLOW)/pre_global_route.tcl
-    set route_arguments [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
-    puts "correlation: global route $route_arguments"
-    global_route {*}$route_arguments -allow_congestion -congestion_report_file $prefix.congestion.rpt
+    puts "correlation: global route $::env(GLOBAL_ROUTE_ARGS)"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $prefix.congestion.rpt
     estimate_parasitics -global_routing -spef_file $prefix.spef
     set parasitics_file $prefix.spef
   }
