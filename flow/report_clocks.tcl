@@ -42,11 +42,16 @@ if {$stage eq "6_final"} {
   read_spef $spef
   set parasitics "extracted, $spef"
 } elseif {$stage eq "5_1_grt"} {
-  # Route again with the stage's settings, since a fresh session has no routes to estimate from
+  # Rebuild the stage's routes from the guides in the database
   source $::env(BRU_FLOW)/pre_global_route.tcl
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+  source $::env(BRU_FLOW)/global_route_restore.tcl
+  set segments $output/clocks_${stage}_$corner.segments
+  if {[bru_write_guide_segments $segments] == 0} {
+    error "clocks: $database holds no global-route guides"
+  }
+  read_global_route_segments $segments
   estimate_parasitics -global_routing
-  set parasitics "global route estimate, database routed again"
+  set parasitics "global route estimate, routes rebuilt from the database guides"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -68,16 +68,19 @@ switch $stage {
     set parasitics_file $prefix.spef
   }
   5_1_grt {
-    # Route the database again with the stage's settings
-    # A fresh session has no routes, and estimate_parasitics -global_routing refuses (EST-0005).
-    # Routes rebuilt from the guides that the database keeps (read_guides) come out with broken
-    # segments, so the estimate from them loses whole clock wires (GRT-0008). The global router is
-    # deterministic, so the same netlist, layers and arguments give the stage's routes again, apart
-    # from nets that its repair rerouted incrementally.
-    set parasitics "global route estimate, database routed again with the stage's settings"
+    # Rebuild the stage's routes from the guides in the database
+    # A fresh session has no routes, so estimate_parasitics -global_routing would refuse (EST-0005),
+    # and routing again differs from the stage's incremental routes after its repair (21 ps on the
+    # worst setup slack).
+    set parasitics "global route estimate, routes rebuilt from the database guides"
     source $::env(BRU_FLOW)/pre_global_route.tcl
-    puts "correlation: global route $::env(GLOBAL_ROUTE_ARGS)"
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $prefix.congestion.rpt
+    source $::env(BRU_FLOW)/global_route_restore.tcl
+    set nets [bru_write_guide_segments $prefix.segments]
+    if {$nets == 0} {
+      error "correlation: $database holds no global-route guides"
+    }
+    puts "correlation: $nets routed nets from the guides"
+    read_global_route_segments $prefix.segments
     estimate_parasitics -global_routing -spef_file $prefix.spef
     set parasitics_file $prefix.spef
   }
