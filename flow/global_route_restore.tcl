@@ -2,13 +2,17 @@
 
 # Write the global route that the database keeps as router segments
 # The global router saves one guide box for each segment of a net's route. A box longer than one
-# gcell is a wire between the centres of its end gcells. A box of one gcell is the lower end of a
+# gcell is a wire between the centers of its end gcells. A box of one gcell is the lower end of a
 # via, which exists where the same net has a box on the layer above over that gcell. read_guides is
 # no use for this, because its routes break at some vias and the estimate then drops whole nets
-# (GRT-0008). Returns the number of nets written.
+# (GRT-0008). Returns the number of nets written, 0 for a database that was never routed.
 proc bru_write_guide_segments {segment_file} {
   set block [ord::get_db_block]
-  set columns [[$block getGCellGrid] getGridX]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    return 0
+  }
+  set columns [$grid getGridX]
   set half [expr {([lindex $columns 1] - [lindex $columns 0]) / 2}]
 
   # Pair each routing layer with the one above
