@@ -131,7 +131,7 @@ def read_spef(path, wanted):
                 name = unescape(name)
                 current = name if name in wanted else None
                 if current is not None:
-                    figures[current] = {"r_ohm": 0.0, "c_ff": 0.0, "total_ff": float(fields[2]) * units["C"]}
+                    figures[current] = {"r_ohm": 0.0, "c_ff": 0.0}
                 section = None
             elif keyword in ("*CAP", "*RES", "*CONN", "*INDUC"):
                 section = keyword
