@@ -231,6 +231,7 @@ def correlate(folder, stages, check, lines):
     for pair in pairs:
         through.setdefault((pair["net"], pair["driver"], pair["load"]), []).append(pair["endpoint"])
     nets = {}
+    untimed = {stage: 0 for stage in estimates}
     for key, endpoints_through in through.items():
         delay_reference = wires[reference][key]["wire_ps"]
         if delay_reference == "":
@@ -238,7 +239,9 @@ def correlate(folder, stages, check, lines):
         errors = {}
         for stage in estimates:
             row = wires[stage][key]
-            if row["present"] == "1" and row["wire_ps"] != "":
+            if row["present"] == "1" and row["wire_ps"] == "":
+                untimed[stage] += 1
+            elif row["present"] == "1":
                 errors[stage] = float(delay_reference) - float(row["wire_ps"])
         worst_stage = max(errors, key=lambda stage: abs(errors[stage]), default=None)
         entry = {"key": key, "endpoints": len(endpoints_through), "errors": errors, "worst_stage": worst_stage,
@@ -312,6 +315,9 @@ def correlate(folder, stages, check, lines):
     lines.append("")
     lines.append(f"The {len(ranked)} nets of these paths whose wire delay the estimates missed most "
                  f"(of {len(nets)} nets, {created} of which exist on {reference} alone)")
+    for stage, count in untimed.items():
+        if count:
+            lines.append(f"{count} wires exist on {stage} without a timed arrival there, so they are not compared.")
     lines.append(f"{'Error':>8} {'Stage':<8} {'Fanout':>6}  Net, then wire ps / R ohm / C fF by stage")
     for entry in ranked:
         key = entry["key"]
