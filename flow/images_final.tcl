@@ -17,8 +17,8 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# The whole block with its wiring, then the cells alone
+# Draw the block with its wiring, then the cells alone
 save_image -area $die_area -width 1400 $::env(REPORTS_DIR)/6_final_layout.png
-gui::set_display_controls "Layers/*" visible false
-save_image -area $die_area -width 400 $::env(REPORTS_DIR)/6_final_small.png
+gui::set_display_controls "Nets/*" visible false
+save_image -area $die_area -width 1000 $::env(REPORTS_DIR)/6_final_cells.png
 exit

@@ -71,3 +71,12 @@ scheme = "qualified"
 from = ["u_reg_clk.read_data"]
 to = ["u_reg_cfg.reg_rdata"]
 reason = "held by the clk side while the synchronized acknowledge is high"
+
+# Hand-off views, committed from the release run
+[[rebuilt]]
+committed = "views/bru.lef"
+built = "build/flow/results/asap7/bru/base/bru.lef"
+
+[[rebuilt]]
+committed = "views/bru_*.lib"
+built = "build/flow/results/asap7/bru/base/bru_*.lib"
