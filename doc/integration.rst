@@ -102,8 +102,8 @@ every M9 pin, and hold the drop at the block's pins within 3% less the block's o
 =====  ===================================  ===================================
 Rail   Block's own drop (the release run)   Left for the top's grid
 =====  ===================================  ===================================
-VDD    |run:ir_drop_vdd|                    |run:ir_top_vdd|
-VSS    |run:ir_drop_vss|                    |run:ir_top_vss|
+VDD    1.98% (13.9 mV)                      1.02%
+VSS    1.48% (10.3 mV)                      1.52%
 =====  ===================================  ===================================
 
 Clocks and port budgets
@@ -125,8 +125,8 @@ Liberty views needs nothing more, because their arcs already contain it.
 =======  ===========================  ===========================  ===========================
 Clock    SS (the release run)         TT (the release run)         FF (the release run)
 =======  ===========================  ===========================  ===========================
-clk      |run:clk_insertion_ss|       |run:clk_insertion_tt|       |run:clk_insertion_ff|
-cfg_clk  |run:cfg_clk_insertion_ss|   |run:cfg_clk_insertion_tt|   |run:cfg_clk_insertion_ff|
+clk      357.1 ps                     268.2 ps                     218.2 ps
+cfg_clk  96.8 ps                      72.8 ps                      59.5 ps
 =======  ===========================  ===========================  ===========================
 
 Every timed port is registered at the boundary. A budget is the part of the cycle that belongs to the top, counted
@@ -137,9 +137,9 @@ its own hold. Setup is timed at SS and hold at FF. rst_n and cfg_rst_n are async
 =================  =======================  =======  ======  ==========================  ==========================
 Interface          Ports                    Clock    Budget  Worst setup slack, SS       Worst hold slack, FF
 =================  =======================  =======  ======  ==========================  ==========================
-Key-product        dig\_\*, prd\_\*         clk      350 ps  |run:slack_key_setup|       |run:slack_key_hold|
-Front-end streams  rot\_\*, ld\_\*, ul\_\*  clk      480 ps  |run:slack_front_setup|     |run:slack_front_hold|
-Register port      reg\_\*                  cfg_clk  2.0 ns  |run:slack_register_setup|  |run:slack_register_hold|
+Key-product        dig\_\*, prd\_\*         clk      350 ps  +30.1 ps                    +8.0 ps
+Front-end streams  rot\_\*, ld\_\*, ul\_\*  clk      480 ps  +29.8 ps                    +5.9 ps
+Register port      reg\_\*                  cfg_clk  2.0 ns  +1,690 ps                   +14.5 ps
 =================  =======================  =======  ======  ==========================  ==========================
 
 The slacks are those of the release run, with extracted parasitics and 5% on-chip variation.
@@ -232,8 +232,8 @@ Scan
 
 The block has full scan in 16 chains, balanced to within one flip-flop and stitched by location after placement.
 Chain i runs from scan_in[i] through an input buffer along the i-th of 16 strips from the west, and ends on
-scan_out[i] through an output buffer. In the release run the chains hold |run:scan_flops| flip-flops,
-|run:scan_chain_lengths| a chain. The ASAP7 scan flip-flop has only an inverted output, so every link inverts, and
+scan_out[i] through an output buffer. In the release run the chains hold 11,875 flip-flops,
+742 or 743 a chain. The ASAP7 scan flip-flop has only an inverted output, so every link inverts, and
 your pattern generator must take the order and polarity of each chain from the final netlist.
 
 The cfg_clk flip-flops form the head of one chain, the one whose strip holds most of them. A lock-up latch
@@ -269,8 +269,8 @@ macro share is an estimate and not a model of the memory.
 ===========================================  =======================
 Part                                         Power (the release run)
 ===========================================  =======================
-Eight fakeram_256x128 macros                 |run:power_macros|
-Standard cells and wires                     |run:power_rest|
-Clock tree, within the line above            |run:power_clock_tree|
-Total                                        |run:power_total|
+Eight fakeram_256x128 macros                 66.3 mW
+Standard cells and wires                     32.5 mW
+Clock tree, within the line above            8.0 mW
+Total                                        98.8 mW
 ===========================================  =======================

@@ -83,15 +83,15 @@ Clock tree
 
 ``make clock_report`` (``flow/report_clocks.tcl``), late rising arrival of clk in ps at SS / FF:
 
-==================================  ======================  ======================  ======================
-Figure                              tree                    global route            final
-==================================  ======================  ======================  ======================
-Registers, min to max (mean)        341–471 (402) / 209–302  349–478 (419) / 214–308  320–453 (381) / 192–294
-Register skew                       130 / 93                130 / 94                133 / 102
-Macro clock pins, min to max        234–425 / 143–258       241–435 / 146–263       215–397 / 129–240
-Local skew of hold pairs            −39…157 / −48…40        −29…168 / −11…46        −37…159 / −46…65
-Hold buffers, in all                8,510                   9,831                   9,831
-==================================  ======================  ======================  ======================
+============================  =============================  =============================  =============================
+Figure                        tree                           global route                   final
+============================  =============================  =============================  =============================
+Registers, min to max (mean)  341–471 (402) / 209–302 (244)  349–478 (419) / 214–308 (255)  320–453 (381) / 192–294 (233)
+Register skew                 130 / 93                       130 / 94                       133 / 102
+Macro clock pins, min to max  234–425 / 143–258              241–435 / 146–263              215–397 / 129–240
+Local skew of hold pairs      −39…157 / −48…40               −29…168 / −11…46               −37…159 / −46…65
+Hold buffers, in all          8,510                          9,831                          9,831
+============================  =============================  =============================  =============================
 
 The macros are clocked early on purpose: each hangs on the net that clocks its nearest gate, so that its inputs
 see more hold (the macro's view asks for 50 ps) and its read registers more setup; the +159 ps of local skew on

@@ -139,5 +139,85 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - not run
      - 68,343 cells
      - :doc:`full`
+   * - full-4, first tree (repair hooks without the excluded cells; stopped)
+     - d03c96a
+     - clock tree
+     - −397.5
+     - −71,043
+     - +13.84
+     - not run
+     - not run
+     - 8,540 hold buffers at the tree
+     - :doc:`closure`
+   * - full-4, placement
+     - e3b3556
+     - detailed placement
+     - −2.51
+     - −27.5
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - :doc:`closure`
+   * - full-4, clock tree with repair
+     - e3b3556
+     - clock tree
+     - −23.33
+     - −30.1
+     - +14.06
+     - not run
+     - not run
+     - 8,510 hold buffers
+     - :doc:`closure`
+   * - full-4b, tree builder with ``-balance_levels`` (tree stage only)
+     - e3b3556 with ``CTS_ARGS``
+     - clock tree
+     - −23.33
+     - −30.1
+     - not kept
+     - not run
+     - not run
+     - the same tree as full-4, 8,510 hold buffers
+     - :doc:`closure`
+   * - full-4c, hold margin 10 ps (tree stage only)
+     - e3b3556 with ``HOLD_SLACK_MARGIN = 10``
+     - clock tree
+     - −23.33
+     - −30.2
+     - not kept
+     - not run
+     - not run
+     - 5,585 hold buffers
+     - :doc:`closure`
+   * - full-4, global route with repair
+     - e3b3556
+     - global route
+     - −6.98
+     - −12.5
+     - +14.66
+     - 0 on every layer
+     - not run
+     - 71,114 cells (5.4% SLVT)
+     - :doc:`closure`
+   * - full-4, detailed route, extracted, before the ECO
+     - e3b3556
+     - routed database
+     - −31.28
+     - −126.8
+     - −26.23
+     - 0 router violations
+     - not run
+     - 71,114 cells
+     - :doc:`closure`
+   * - full-4, after the ECO (75 swaps, 8 buffers routed), signed off in both modes
+     - 9e8cb17 (stages through routing as e3b3556, ECO from 358f89f)
+     - sign-off (SIGNOFF OPEN)
+     - +12.2
+     - 0
+     - met (FF)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - @CELLS@
+     - :doc:`closure`, :doc:`signoff`, :doc:`release-1.0`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.

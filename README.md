@@ -17,52 +17,77 @@ supplies). `doc/design_review.rst` keeps the review table and `doc/models.rst` t
 
 The RTL is frozen at commit 78146ed (the last change to `rtl/`; a later change to the update's select
 registers was tried in run full-3 and reverted, see `runs/full.rst`). The outline that 46% starting
-utilization gives is a 241.056 x 237.600 um die, a bounding box of 57,274.9 um2, with the north-east
+utilization gave is a 241.056 x 237.600 um die, a bounding box of 57,274.9 um2, with the north-east
 quarter of 120.528 x 118.800 um notched out (die area 42,956.2 um2, L-shaped core 40,907.0 um2 at 45.9%).
+The specification's limits now hold that outline (`die_area_um2` at most 57,275), and `flow/floorplan.py` takes it
+as fixed.
+
+## Release 1.0
+
+Release 1.0 is the whole `make signoff` run full-4, recorded in `runs/release-1.0.rst` with its commit, the
+verdicts as printed, each stage's run time and peak memory, and the checksums of the hand-off views. Its
+stages ran in one build from an empty folder: synthesis and floorplan at d03c96a, placement to detailed routing
+at e3b3556, and the ECO, finish and views at 358f89f. Every stage input is the same at the release commit, so
+make finds each stage up to date there by its content stamp. The LEF abstract and the
+Liberty views at SS, TT and FF are committed in `views/`; the netlist, GDS, SPEF and database are build outputs.
+**The block is not signed off**: sign-off ends SIGNOFF OPEN, with two clock items open (below), so
+`signoff run --release` was not run.
+
+<img src="runs/final_routing.png" width="480" alt="Routed layout of bru, metal by layer over the L outline">
+<img src="runs/final_layout.png" width="320" alt="Placed cells of bru on the L outline">
 
 ## Targets and results
 
-Figures come from the whole `make signoff` run full-2 at commit 2a1c27e (`runs/full.rst`, `runs/signoff.rst`),
-whose stages through detailed routing ran from a clean checkout of 2c7bfc6 with the same RTL and stage inputs,
-and the ECO, finish and sign-off stages at 2a1c27e. **The block is not signed off**: the whole sign-off run on the final database
-(`runs/signoff.rst`) ends SIGNOFF OPEN, with every failing item listed in `signoff/pending`.
+Figures come from the release run full-4 (`runs/signoff.rst`, `runs/closure.rst`), with sign-off's own
+extraction, at SS (0.63 V, 100 C) in func mode unless marked.
 
-| Target | Specification | Measured (full-2) |
+| Target | Specification | Measured (full-4) |
 |---|---|---|
-| Compute clock | 869.5 ps at SS, 0.63 V, 100 C, 5% OCV, 26 ps setup uncertainty | setup WNS −25.0 ps at SS in func (34 of 24,879 endpoints, TNS −153 ps; update write-back), +66.5 ps at TT, +105.0 ps at FF; shift +619 ps at SS. Extracted parasitics, after the threshold-swap ECO (−54.85 ps before it) |
-| Hold | 8 ps uncertainty, also at FF | hold WNS −4.06 ps at FF in func and shift (8 endpoints, −16.5 ps in all); +14.3 ps at SS, +4.2 ps at TT |
-| Throughput | each slot completes a step within 1,300 cycles at 16 lanes, L = 512 | step_cycles 1,182 (bench workload run; the bench also passes on the synthesized and final netlists) |
+| Compute clock | 869.5 ps at SS, 5% OCV, 26 ps setup uncertainty | setup WNS +12.2 ps at SS, +108.2 ps at TT, +146.9 ps at FF; shift +612 ps at SS |
+| Hold | 8 ps uncertainty, also at FF | +1.8 ps at FF, +6.1 ps at SS, +9.9 ps at TT, in func and shift |
+| Port budgets | 350 ps key-product, 480 ps front-end, 2.0 ns register port | worst flat slack at SS 30.1 ps (key-product inputs), 29.8 ps (front-end inputs), 1,690 ps (register port); hold at FF 8.0, 5.9 and 14.5 ps (`make model-timing`) |
+| Throughput | each slot completes a step within 1,300 cycles at 16 lanes | step_cycles 1,182 (bench workload run, also on the synthesized and final netlists) |
 | Latency, read address to digits | at most 9 cycles | 8 by design, asserted in the RTL on every uncontended beat; all 2,048 amounts walked by `model/schedule.py` |
 | Lanes | 12 to 16 | 16 |
-| Cells | about 50,000 placed (estimate) | 56,869 at synthesis (52,099 logic cells); 67,450 placed standard cells after routing, besides taps and fill |
-| Starting utilization | 46% | 45.9% of the L-shaped core (outline above) |
-| SLVT share | at most 32% of cells | 4.28% (2,889 of 67,450 placed cells), after the ECO |
-| Global-route overflow | zero, also over the rotator and crossbar | 0 on every layer, and 0 over the rotator and crossbar region |
-| Worst slack of each rotator stage | kept from the final run | setup slack at SS after the ECO: X +70.0, L +22.9, R +2.4, D +5.1, O +33.9 ps |
-| Static IR drop | within 3% per rail, each macro at 5 mW | VDD 1.81% (12.7 mV), VSS 1.43% (9.98 mV), fed over the block's M9 pins; power 98.4 mW on the sustained workload, of which 66.3 mW in the macros |
-| Routing | M1 to M7 for signals | signals on M2 to M7 (653 mm of wire, 696,144 vias, no router violation); M8 and M9 carry the supply mesh only |
+| Cells | about 50,000 placed (estimate) | 56,869 at synthesis (52,099 logic cells); 71,122 placed after the ECO, 9,740 um2 |
+| Starting utilization | 46% | 45.9% of the L-shaped core |
+| SLVT share | at most 32% of cells | 5.51% (3,917 of 71,122) |
+| Global-route overflow | zero, also over the rotator and crossbar | 0 on every layer, and 0 over the rotator and crossbar (`runs/congestion_rotator.png`) |
+| Worst slack of each rotator stage | kept from the final run | X +19.0, L +34.2, R +14.0, D +24.0, O +33.5 ps |
+| Static IR drop | within 3% per rail, each macro at 5 mW | VDD 1.98% (13.9 mV), VSS 1.48% (10.3 mV), fed at the block's M9 pins; 98.8 mW on the sustained workload, 66.3 mW of it in the macros |
+| Clock-pin slew | at most 60 ps at TT | 75.3 ps on 17 of 11,876 pins (open) |
+| Port register clock arrival | within 5% of the period (43.5 ps) of the mean | 46.0 ps at SS on 6 of 1,920 registers (open); 40.3 ps at TT, 36.5 ps at FF |
+| Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7 (658 mm of wire, 712,420 vias, no router violation); M8 and M9 carry the supply mesh only |
 | DRC, LVS | sign-off | DRC: no violation beyond the classes a stock block has (the deck on 120 of 600 windows); LVS: passes (the kit has no deck: the GDS is traced to the cells' pins; the macros are LEF black boxes) |
 
-The figures kept from the final run are `runs/congestion_rotator.png` (global-route usage over the rotator and
-crossbar) and the per-stage slack above, both from `flow/report_figures.tcl`.
+Paths through the macros rest on their typical-only timing view, derated by 10%, and the macro power on the
+specification's 5 mW each, so those figures are estimates.
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the access schedule walk over all 2,048 amounts, two Murphi models
 of the slot scheduler, the full RTL (frozen), the top-level bench (twelve runs, passing under `signoff` on the RTL
-and on the synthesized and final netlists), coverage (99.6% of lines, 99.0% of branches, in CI) and mutants (29 of
-30, 20 of 20 in control logic), the four-state check, constraints by mode, the floorplan, scan (16 chains of 742
-or 743, shift simulation passing on the final netlist), clock tree, routing with zero global-route overflow, the
-threshold-swap ECO on the routed database, fill, GDS, the LEF abstract with the L outline, Liberty views at SS,
-TT and FF (`bru_slow.lib`, `bru_typ.lib`, `bru_fast.lib`; full-2 predates the TT view), and a whole sign-off run
-in both modes at the slow, typical and fast corners.
+and on the synthesized and final netlists), coverage (99.6% of lines, 99.0% of branches, in CI), the four-state
+check, constraints by mode, the floorplan, scan (16 chains of 742 or 743, each with an input buffer, shift
+simulation passing on the final netlist), the clock tree, routing with zero global-route overflow, the ECO stage
+(threshold swaps and routed hold and slew buffers), fill, GDS, the LEF abstract with the L outline, Liberty views
+at SS, TT and FF checked against flat timing (`make model-timing`, with the differences listed and explained in
+`tests/model_timing/accepted.txt` and `doc/integration.rst`), and in sign-off: setup and hold in both modes at SS,
+TT and FF, slew and capacitance, port buffers, DRC, LVS, IR drop, power, equivalence, crossings and the rebuilt
+views. How each class of full-2's misses was closed is in `runs/closure.rst`.
 
-Open: setup (−25.0 ps) and hold (−4.06 ps) after the ECO, 16 pins over the Liberty slew limit, two scan inputs without an input buffer, the clock-pin slew at TT (122 ps against 60 on 40 pins) and the clock arrival of two port registers (54.3 ps from the mean against 43.5), each in `signoff/pending` with its cause and fix. A rerouting ECO failed on this database (`runs/full.rst`); the fixes that need new cells belong to the stages before routing, for the next pass. In the final run 29 of 30 drawn mutants were caught, and 20 of 20 in
-control logic. The survivor holds the advance term of the stage X data gate at 1, which the issue rule already
-implies whenever a rotation beat is in the read registers (an RTL assertion checks this in every run), so it changes
-no register. Other draws also had a survivor that holds a read register's clock-gate enable at 1, so the register
-also loads on cycles without a read. Every reader takes a read register only in the cycle after its read, so no
-port shows that mutant either. The bench cannot reach inside the block, and neither mutant has a test.
+Open, each in `signoff/pending` with its figure and cause:
+
+- Clock-pin slew at TT: 75.3 ps against 60 on 17 pins. One leaf buffer of macro 7's read clock drives seven read
+  registers spread over 60 um. Stronger clock gates and 30 um leaf clusters took the class from 122 ps on 40 pins;
+  a leaf bound that the tree builder keeps is the next step.
+- Port register clock arrival at SS: 46.0 ps from the mean against 43.5 on 6 registers of the ungated branch, which
+  the tree's latency balancing clocks behind two root delay buffers (54.3 ps on 2 registers in full-2).
+- Two mutants survive in some draws (the read register's gate enable and the stage X data gate's advance term held
+  at 1). Neither changes any port, and the bench cannot reach inside the block, so neither has a test; the release
+  run caught 29 of 30.
+- The hold buffers did not halve: 9,831 in full-4 against 7,669 in full-2, about 2,900 of them for the 15 ps hold
+  margin that the routed hold gap asked for (`runs/closure.rst`).
 
 ## Tools
 
@@ -83,6 +108,8 @@ starts with `tool:` says so; there is none at present.
 | `make eco`, `make views` | the timing ECO on the routed database, which swaps threshold voltages and adds hold and slew buffers that `flow/eco_apply.tcl` places and routes in an incremental global route, and the Liberty views at SS, TT and FF (`bru_slow.lib`, `bru_typ.lib`, `bru_fast.lib`; `FLOW_START=eco` or `views` resumes there) |
 | `bash tests/scan/run.sh DATABASE` | the scan shift simulation through every chain of a stitched database or netlist |
 | `make model-timing` | the Liberty views against flat timing of the routed netlist at SS and FF, by port group (`MODEL_TIMING_RESULTS` names another results folder) |
+| `make correlation`, `make clock_report` | the estimate of each stage against sign-off's extraction on the worst endpoints, and the clock tree's insertion, skew by gate branch, local skew and hold buffers (`flow/flow.mk` names the variables) |
+| `make release-record` | `runs/release-1.0.rst` from the last `make signoff`: verdict, stage times and memory, checksums |
 | `make model` | the Murphi models, outside CI (about four minutes) |
 
 The test command is `make ci`.
