@@ -16,7 +16,7 @@ STAGES = [
     ("global_route", ("5_1_",)),
     ("route", ("5_2_", "5_3_")),
     ("eco", ("5_4_", "5_5_")),
-    ("finish", ("6_1_", "6_report", "6_abstract", "6_final")),
+    ("finish", ("6_1_", "6_report", "6_abstract")),
     ("views", ("6_model_",)),
 ]
 ELAPSED = re.compile(r"Elapsed time: (?:(\d+):)?(\d+):(\d+(?:\.\d+)?)\[h:\]min:sec\..*Peak memory: (\d+)KB")
