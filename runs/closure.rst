@@ -42,13 +42,13 @@ seed). Figures before are full-2's sign-off; figures after are full-4's, from th
    * - Clock-pin slew at TT
      - 122 ps on 40 of 11,876 pins (limit 60), worst ``u_update.write_half``
      - Weak clock gates (ICGx1 in RVT, from the RTL wrapper) at the root of each gated branch, and leaf clusters up to 40 um across.
-     - Clock tree: every gate swapped to ICGx4 in LVT before the tree (``flow/pre_cts.tcl``), leaf clusters held to 30 um. A second attempt, ``-balance_levels`` on the tree builder (run full-4b, tree stage only), built the same tree.
+     - Clock tree: every gate swapped to ICGx4 in LVT before the tree (``flow/pre_cts.tcl``), leaf clusters held to 30 um. A second attempt, ``-balance_levels`` on the tree builder (run full-4b, tree stage only), built the same tree. A third, in the ECO (run full-4d, a copy of full-4's build), moved the 9 leaf buffers whose register sinks saw more than 55 ps at SS to the middle of their sinks; its detailed route stopped with DRT-1231 (below).
      - 75.3 ps on 17 pins, worst ``u_store.gen_macro[7].read_q[87]``: one BUFx12 leaf of macro 7's read clock drives 7 registers spread over 60 um, past the 30 um bound; open
      - 287dbec
    * - Port register clock arrival
      - 54.3 ps from the mean on 2 of 1,920 port registers (limit 43.5)
      - The read registers behind one slow leaf (full-2); in full-4 the registers of the ungated branch, which the tree's latency balancing delays with two root delay buffers.
-     - The same clock tree changes as above.
+     - The same clock tree changes as above; in full-4d the ECO also gave the leaf buffers of the six latest port registers the SL threshold, and stopped with the moves (below).
      - 46.0 ps on 6 registers, worst ``u_registers.error_q[0]`` (last flip-flop of scan chain 5, on the ungated branch); open
      - 287dbec
 
@@ -111,6 +111,13 @@ incremental route and routes detail, then fills. In full-4 it added 8 buffers (6
 cell and swapped 75 thresholds; the detailed router started from 263 violations and ended at 0 after 4
 iterations, in 29 minutes and 29 GB. The rerouting attempt of full-2, which ended at 945,000 markers, was not kept as a
 script, so which step of this round it lacked is not known.
+
+The third clock attempt (full-4d) ran the same round with 9 moved clock leaf buffers and 3 leaf buffers swapped to
+SL besides full-4's edits (29 nets to route). After three of the router's iterations (471, 203 and 202 violations)
+it stopped on ``[ERROR DRT-1231] Pin u_store.gen_macro\[1\].write_data_q\[12\]$_DFF_P_/SI does not have access
+point``, on a net that the ECO had not touched, 28.5 minutes and 29.5 GB in. Destroying that net's wires as well and
+routing again is the known way past it; that and the sign-off of the result were left for lack of time, so the
+moves are not in the flow and full-4 stands.
 
 Power grid
 ~~~~~~~~~~

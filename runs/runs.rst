@@ -209,6 +209,16 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - not run
      - 71,114 cells
      - :doc:`closure`
+   * - full-4d, ECO with 9 clock leaf buffers moved and 3 swapped to SL (copy of full-4's build)
+     - 9e8cb17 with clock moves added to the ECO scripts (not kept)
+     - ECO's detailed route, stopped on DRT-1231
+     - not timed
+     - not timed
+     - not timed
+     - 202 router violations when it stopped
+     - not run
+     - not kept
+     - :doc:`closure`
    * - full-4, after the ECO (75 swaps, 8 buffers routed), signed off in both modes
      - 9e8cb17 (stages through routing as e3b3556, ECO from 358f89f)
      - sign-off (SIGNOFF OPEN)
@@ -217,7 +227,7 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - met (FF)
      - 0 router violations
      - 0 beyond a stock block's classes
-     - @CELLS@
+     - 71,122 cells, 9,740.3 um² (5.51% SLVT)
      - :doc:`closure`, :doc:`signoff`, :doc:`release-1.0`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.

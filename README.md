@@ -80,9 +80,11 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Clock-pin slew at TT: 75.3 ps against 60 on 17 pins. One leaf buffer of macro 7's read clock drives seven read
   registers spread over 60 um. Stronger clock gates and 30 um leaf clusters took the class from 122 ps on 40 pins;
-  a leaf bound that the tree builder keeps is the next step.
+  the tree builder's `-balance_levels` built the same tree, and moving the slow leaf buffers in the ECO stopped in
+  the router on DRT-1231 (`runs/closure.rst`). A leaf bound that the tree builder keeps is the next step.
 - Port register clock arrival at SS: 46.0 ps from the mean against 43.5 on 6 registers of the ungated branch, which
-  the tree's latency balancing clocks behind two root delay buffers (54.3 ps on 2 registers in full-2).
+  the tree's latency balancing clocks behind two root delay buffers (54.3 ps on 2 registers in full-2). The same
+  three attempts have not closed it.
 - Two mutants survive in some draws (the read register's gate enable and the stage X data gate's advance term held
   at 1). Neither changes any port, and the bench cannot reach inside the block, so neither has a test; the release
   run caught 29 of 30.
