@@ -29,7 +29,7 @@ seed). Figures before are full-2's sign-off; figures after are full-4's, from th
      - 287dbec, b3fa2b3, 358f89f
    * - Slew over the Liberty limit
      - 16 pins at SS, worst 613 ps
-     - Long nets repaired only to the limit before routing, and the scan enable tree, which repair after placement skips because case analysis holds ``scan_en`` (full-4: 23 pins after routing, 21 of them SE pins up to 387 ps).
+     - Long nets repaired only to the limit before routing, and the scan enable tree, which repair after placement skips because case analysis holds ``scan_en`` (full-4: 23 pins after routing, 20 of them SE pins up to 387 ps).
      - Placement and global route: slew and capacitance repaired to 80% of the limits (SLEW_MARGIN, CAP_MARGIN 20). ECO: one driver to SL and 2 BUFx4f buffers between driver and far loads, two clock gates' SE pins among them.
      - 0 pins over (sign-off)
      - 287dbec, b3fa2b3, 358f89f
