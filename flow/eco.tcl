@@ -52,6 +52,66 @@ proc bru_masters {block} {
 }
 set before [bru_masters $block]
 
+# Leave the clock tree's cells and the clock gates alone, but for the leaves below
+proc bru_skip {cell} {
+  set name [get_full_name $cell]
+  return [expr {[regexp {^(clkbuf|clkload|delaybuf|eco_skew|eco_clock)} $name] || [string match ICG* [get_property $cell ref_name]]}]
+}
+
+# Bring the late port registers nearer the mean
+# The specification holds each register on a clk port within 5% of the period (43.5 ps) of the
+# mean clock arrival of those registers. The leaf buffer of a port register that this session
+# times more than 35 ps after the mean gets the SL threshold, which keeps its outline and wires:
+# on run full-4's database this session read 42.9 ps where sign-off read 46.0 on the same register,
+# so 35 leaves 5 ps besides that gap. In that database, SL on clkbuf_5_2__f_clk_regs and the three
+# leaves below it took the late registers 15.6 ps earlier at SS. The swaps come before the hold
+# and setup repairs below, which time the registers on those leaves with them.
+set port_cells {}
+foreach port [get_ports {dig_* prd_* rot_* ld_* ul_* scan_in* scan_out*}] {
+  if {[get_property $port direction] eq "output"} {
+    set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+  } else {
+    set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+  }
+  foreach cell $cells {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {$clock_pin ne ""} {
+      dict set port_cells [get_full_name $cell] $clock_pin
+    }
+  }
+}
+set arrivals {}
+dict for {name clock_pin} $port_cells {
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival ne "" && abs($arrival) < 1e6} {
+    lappend arrivals $arrival
+  }
+}
+if {[llength $arrivals] == 0} {
+  utl::error FLW 935 "ECO: no port register with a clock arrival."
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+puts [format "bru: %d port registers on clk, mean clock arrival %.1f ps" [llength $arrivals] $mean]
+set clock_swaps {}
+dict for {name clock_pin} $port_cells {
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e6 || $arrival - $mean <= 35.0} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  set buffer [get_cells -of_objects $driver]
+  if {[regexp {^(.*_ASAP7_75t_)L$} [get_property $buffer ref_name] -> stem]} {
+    dict set clock_swaps [get_full_name $buffer] [list $buffer ${stem}SL]
+  }
+  puts [format "bru: port register %s at %.1f ps, %.1f after the mean, leaf %s" $name $arrival \
+    [expr {$arrival - $mean}] [get_full_name $buffer]]
+}
+foreach choice [dict values $clock_swaps] {
+  [sta::sta_to_db_inst [lindex $choice 0]] setDoNotTouch 0
+  replace_cell {*}$choice
+}
+puts "bru: [dict size $clock_swaps] port register leaf buffers swapped to SL"
+
 # Swap a cell (a timing object) to another threshold voltage of the same cell, if that master exists
 proc bru_swap {cell flavor} {
   set master [get_property $cell ref_name]
@@ -68,11 +128,6 @@ proc bru_swap {cell flavor} {
   return 1
 }
 
-# Leave the clock tree's cells and the clock gates alone
-proc bru_skip {cell} {
-  set name [get_full_name $cell]
-  return [expr {[regexp {^(clkbuf|clkload|delaybuf)} $name] || [string match ICG* [get_property $cell ref_name]]}]
-}
 
 # Hold: give the cell that drives each failing endpoint a slower threshold, where its setup slack
 # allows (SL goes to L, L to R), or else the cell before it on its first input
@@ -217,12 +272,122 @@ incr setup_swaps [bru_fix_setup "setup again"]
 proc bru_escape {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
+# Find each pin of a list of escaped names: get_pins on a list of several names with escaped
+# brackets finds none of them (STA-0363), so each name is looked up alone.
+proc bru_pins {names} {
+  set pins {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 936 "ECO: no single pin $name."
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
 proc bru_location {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 set edits {}
+
+# Clock pins over the slew bound
+# The specification bounds the slew at every clock pin to 60 ps at TT. A clock net whose register or
+# clock gate pins read over 58 ps here at SS (5 to 11% above TT on run full-4: 79.5 ps here for 75.3
+# at sign-off) gets a BUFx12, the tree's own buffer, beside those pins and driving them alone, so
+# that the long wire ends on its input, which is no clock pin. Those pins are clocked one buffer
+# later, which the skew, hold and slew steps below then time.
+set clock_slew_master BUFx12_ASAP7_75t_L
+set clock_slew_buffers 0
+bru_retime
+set clock_slow {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 58.0} {
+    dict lappend clock_slow [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    puts [format "bru: clock pin %s at %.1f ps" [get_full_name $pin] $slew]
+  }
+}
+dict for {net loads} $clock_slow {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [bru_location [get_pins [bru_escape $load]]] lx ly
+    set x [expr {$x + $lx / [llength $loads]}]
+    set y [expr {$y + $ly / [llength $loads]}]
+  }
+  set buffer eco_clock_$clock_slew_buffers
+  set escaped [lmap load $loads {bru_escape $load}]
+  set arguments [list -buffer_cell $clock_slew_master -buffer_name $buffer -net_name ${buffer}_net \
+    -location [list $x $y]]
+  insert_buffer -load_pins [bru_pins $escaped] {*}$arguments
+  lappend edits [list insert_buffer -load_pins $escaped {*}$arguments]
+  incr clock_slew_buffers
+}
+bru_retime
+puts "bru: $clock_slew_buffers clock buffers tried at clock pins over the slew bound"
+
+# Useful skew at registers whose setup the swaps could not mend
+# A register whose D pin still fails setup gets its clock later by a delay buffer in front of its
+# clock pin, as 'signoff help closing' gives for useful skew (insert_buffer -load_pins), when the
+# paths that it launches keep at least 60 ps and its D pin's hold at least 30 ps. Moving the leaf
+# buffers of macro 7's write-data clock to their registers took the slow leaves out of the tree,
+# and with them the late capture that the update write-back into write_data_q had leaned on
+# (run full-5: -23.4 ps at global route on u_store.gen_macro[7].write_data_q[62], against the 566
+# ps of slack on the paths that the register launches into the macro). At most two buffers a
+# register; new hold misses on its scan input go to the hold buffers below.
+set skew_master BUFx2_ASAP7_75t_R
+set skew_buffers 0
+bru_retime
+set skew_ends {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend skew_ends [get_full_name $pin]
+  }
+}
+foreach name $skew_ends {
+  set end [get_pins [bru_escape $name]]
+  set cell [get_cells -of_objects $end]
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  for {set step 0} {$step < 2} {incr step} {
+    bru_retime
+    set setup [get_property $end slack_max]
+    if {$setup >= 0.0} {
+      break
+    }
+    set launch 1e9
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && $slack < $launch} {
+        set launch $slack
+      }
+    }
+    set hold [get_property $end slack_min]
+    if {$launch < 60.0 || $hold < 30.0} {
+      puts [format "bru: setup at %s left at %.1f ps, launch slack %.1f and hold %.1f ps leave no room for skew" \
+        $name $setup $launch $hold]
+      break
+    }
+    set buffer eco_skew_$skew_buffers
+    set arguments [list -buffer_cell $skew_master -buffer_name $buffer -net_name ${buffer}_net \
+      -location [bru_location $end]]
+    insert_buffer -load_pins $clock_pin {*}$arguments
+    lappend edits [list insert_buffer -load_pins [list [bru_escape [get_full_name $clock_pin]]] {*}$arguments]
+    incr skew_buffers
+  }
+}
+bru_retime
+puts "bru: $skew_buffers clock delay buffers tried for useful skew"
+foreach name $skew_ends {
+  set end [get_pins [bru_escape $name]]
+  puts [format "bru: %s setup %.1f ps, hold %.1f ps" $name [get_property $end slack_max] [get_property $end slack_min]]
+}
+
 set hold_master BUFx2_ASAP7_75t_R
 set hold_target 5.0
 set hold_buffers 0
@@ -241,7 +406,7 @@ foreach end [bru_hold_endpoints] {
       break
     }
     set buffer eco_hold_$hold_buffers
-    set command [list insert_buffer -buffer_cell $hold_master -load_pins [bru_escape $name] \
+    set command [list insert_buffer -buffer_cell $hold_master -load_pins [list [bru_escape $name]] \
       -buffer_name $buffer -net_name ${buffer}_net -location [bru_location $end]]
     insert_buffer -buffer_cell $hold_master -load_pins [get_pins [bru_escape $name]] \
       -buffer_name $buffer -net_name ${buffer}_net -location [bru_location $end]
@@ -282,7 +447,7 @@ dict for {net loads} $slew_pins {
   set location [list [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]]
   set buffer eco_slew_$slew_buffers
   set escaped [lmap load $loads {bru_escape $load}]
-  insert_buffer -buffer_cell $slew_master -load_pins [get_pins $escaped] \
+  insert_buffer -buffer_cell $slew_master -load_pins [bru_pins $escaped] \
     -buffer_name $buffer -net_name ${buffer}_net -location $location
   lappend edits [list insert_buffer -buffer_cell $slew_master -load_pins $escaped \
     -buffer_name $buffer -net_name ${buffer}_net -location $location]
@@ -297,7 +462,7 @@ if {[llength $edits] > 200} {
 set changed 0
 dict for {name master} [bru_masters $block] {
   if {![dict exists $before $name]} {
-    if {![regexp {^eco_(hold|slew)_[0-9]+} $name]} {
+    if {![regexp {^eco_(hold|slew|skew|clock)_[0-9]+} $name]} {
       utl::error FLW 931 "The ECO added $name, which is not one of its buffers."
     }
     continue
@@ -314,7 +479,7 @@ dict for {name master} [bru_masters $block] {
 if {[dict size [bru_masters $block]] != [dict size $before] + [llength $edits]} {
   utl::error FLW 932 "The ECO changed the number of instances by more than its [llength $edits] buffers."
 }
-puts "bru: $changed cells swapped in all ($setup_swaps for setup, $slew_swaps for slew, $hold_swaps for hold), $hold_buffers hold and $slew_buffers slew buffers added"
+puts "bru: $changed cells swapped in all ($setup_swaps for setup, $slew_swaps for slew, $hold_swaps for hold), $clock_slew_buffers clock slew, $skew_buffers clock delay, $hold_buffers hold and $slew_buffers slew buffers added"
 bru_report "after the ECO"
 foreach scene [get_scenes] {
   report_checks -scenes $scene -path_delay max -group_path_count 1 -format end

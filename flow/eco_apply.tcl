@@ -24,6 +24,8 @@ proc bru_apply_swap {name old new} {
   if {$master eq "NULL" || [$master getWidth] != [$was getWidth] || [$master getHeight] != [$was getHeight]} {
     utl::error FLW 943 "ECO swap: $new does not fit the outline of $old."
   }
+  # The clock tree's cells are dont_touch from the tree stage on (flow/post_cts.tcl)
+  $inst setDoNotTouch 0
   $inst swapMaster $master
   incr applied
 }
@@ -56,7 +58,15 @@ if {[llength $commands] > 0} {
   set touched {}
   foreach command $commands {
     set arguments [lrange $command 1 end]
-    set pins [get_pins [dict get $arguments -load_pins]]
+    # Each load is looked up alone: get_pins on a list of several escaped names finds none (STA-0363)
+    set pins {}
+    foreach name [dict get $arguments -load_pins] {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        utl::error FLW 950 "ECO: no single pin $name for [dict get $arguments -buffer_name]."
+      }
+      lappend pins $pin
+    }
     foreach pin $pins {
       lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
     }
@@ -73,6 +83,26 @@ if {[llength $commands] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  # Nets whose pins lost their access points in an earlier attempt of this stage (flow/eco_retry.sh)
+  set reroute_file $::env(OBJECTS_DIR)/5_5_eco_reroute.txt
+  if {[file exists $reroute_file]} {
+    set stream [open $reroute_file]
+    set pin_names [split [string trim [read $stream]] \n]
+    close $stream
+    foreach pin_name $pin_names {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$slash < 0 || $inst eq "NULL"} {
+        utl::error FLW 948 "ECO: no instance for the pin $pin_name of $reroute_file."
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 949 "ECO: the pin $pin_name of $reroute_file has no net."
+      }
+      lappend touched [$iterm getNet]
+    }
+    puts "bru: [llength $pin_names] pins without access in an earlier attempt, their nets routed again"
+  }
   set touched [lsort -unique $touched]
   foreach net $touched {
     if {$net eq "NULL"} {

@@ -7,6 +7,8 @@ FLOW_THREADS ?= 8
 FLOW_RTL ?= $(FLOW_ROOT)/rtl/bru_pkg.sv $(filter-out %/bru_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/bru/base
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_OBJECTS = $(FLOW_BUILD)/objects/asap7/bru/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/bru/base
 FLOW_DIR = $(FLOW_ROOT)/flow
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
@@ -69,7 +71,7 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha256 $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha256 $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/post_global_route.tcl \
   $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/config.mk
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route.sha256 $(FLOW_DIR)/config.mk
-FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl \
+FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/eco_retry.sh \
   $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
   $(FLOW_DIR)/config.mk
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha256 $(FLOW_DIR)/pre_final_report.tcl \
@@ -94,8 +96,10 @@ route: $(FLOW_ROUTE_AFTER)
 # Timing ECO on the routed database, which writes the 5_route.odb that finish reads
 eco: $(FLOW_ECO_AFTER)
 	$(STAGE) eco $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_INPUTS) -- \
-	  sh -c '$(call TIMED,5_4_eco) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  && $(call TIMED,5_5_eco_apply) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply'
+	  sh -c 'rm -f $(FLOW_OBJECTS)/5_5_eco_reroute.txt $(FLOW_LOGS)/5_5_eco_apply_attempt*.log \
+	  && $(call TIMED,5_4_eco) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  && $(FLOW_DIR)/eco_retry.sh $(FLOW_LOGS)/5_5_eco_apply.log $(FLOW_OBJECTS)/5_5_eco_reroute.txt \
+	    $(call TIMED,5_5_eco_apply) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply'
 
 finish: $(FLOW_FINISH_AFTER)
 	$(STAGE) finish $(FLOW_RESULTS)/bru.lef $(FLOW_FINISH_INPUTS) -- \
