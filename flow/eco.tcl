@@ -63,9 +63,10 @@ proc bru_skip {cell} {
 # mean clock arrival of those registers. The leaf buffer of a port register that this session
 # times more than 35 ps after the mean gets the SL threshold, which keeps its outline and wires:
 # on run full-4's database this session read 42.9 ps where sign-off read 46.0 on the same register,
-# so 35 leaves 5 ps besides that gap. In that database, SL on clkbuf_5_2__f_clk_regs and the three
-# leaves below it took the late registers 15.6 ps earlier at SS. The swaps come before the hold
-# and setup repairs below, which time the registers on those leaves with them.
+# so 35 leaves 5 ps besides that gap. An STA trial on sign-off's SS parasitics of that database
+# took the six late registers 15.6 ps earlier with SL on their three leaves and on
+# clkbuf_5_2__f_clk_regs above them; this step swaps the leaves alone. The swaps come before the
+# hold and setup repairs below, which time the registers on those leaves with them.
 set port_cells {}
 foreach port [get_ports {dig_* prd_* rot_* ld_* ul_* scan_in* scan_out*}] {
   if {[get_property $port direction] eq "output"} {
@@ -331,12 +332,11 @@ puts "bru: $clock_slew_buffers clock buffers tried at clock pins over the slew b
 # Useful skew at registers whose setup the swaps could not mend
 # A register whose D pin still fails setup gets its clock later by a delay buffer in front of its
 # clock pin, as 'signoff help closing' gives for useful skew (insert_buffer -load_pins), when the
-# paths that it launches keep at least 60 ps and its D pin's hold at least 30 ps. Moving the leaf
-# buffers of macro 7's write-data clock to their registers took the slow leaves out of the tree,
-# and with them the late capture that the update write-back into write_data_q had leaned on
-# (run full-5: -23.4 ps at global route on u_store.gen_macro[7].write_data_q[62], against the 566
-# ps of slack on the paths that the register launches into the macro). At most two buffers a
-# register; new hold misses on its scan input go to the hold buffers below.
+# paths that it launches keep at least 60 ps and its D pin's hold at least 30 ps. At most two
+# buffers a register; new hold misses on its scan input go to the hold buffers below. The update
+# write-back into write_data_q is the case in view: a tree whose leaves were moved to their
+# registers (tried after run full-4) left it at -23.4 ps at global route on
+# u_store.gen_macro[7].write_data_q[62], which launches into the macro with 566 ps to spare.
 set skew_master BUFx2_ASAP7_75t_R
 set skew_buffers 0
 bru_retime

@@ -24,7 +24,7 @@ proc bru_apply_swap {name old new} {
   if {$master eq "NULL" || [$master getWidth] != [$was getWidth] || [$master getHeight] != [$was getHeight]} {
     utl::error FLW 943 "ECO swap: $new does not fit the outline of $old."
   }
-  # The clock tree's cells are dont_touch from the tree stage on (flow/post_cts.tcl)
+  # A clock tree's cell may be dont_touch, which the swap of a leaf buffer clears
   $inst setDoNotTouch 0
   $inst swapMaster $master
   incr applied
