@@ -54,17 +54,18 @@ images: place
 	  RUN_LOG_NAME_STEM=3_place_images
 
 # Stages after placement
-# FLOW_START names the first stage to run (cts, global_route, route, eco, finish or views). A build whose earlier
+# FLOW_START names the first stage to run (cts, global_route, route, eco, eco2, finish or views). A build whose earlier
 # stages were copied, or whose config.mk changed after them, resumes there without running them
 # again, while each stage still hashes the stamp of the stage before.
 FLOW_START ?= synth
-FLOW_LATER = $(wordlist $(1),7,cts global_route route eco finish views)
+FLOW_LATER = $(wordlist $(1),8,cts global_route route eco eco2 finish views)
 FLOW_CTS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,1)),,place)
 FLOW_GRT_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,2)),,cts)
 FLOW_ROUTE_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,3)),,global_route)
 FLOW_ECO_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,4)),,route)
-FLOW_FINISH_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,5)),,eco)
-FLOW_VIEWS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,6)),,finish)
+FLOW_ECO2_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,5)),,eco)
+FLOW_FINISH_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,6)),,eco2)
+FLOW_VIEWS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,7)),,finish)
 
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha256 $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
   $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
@@ -74,12 +75,15 @@ FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route.sha256 $(FLOW_DIR)/config.mk
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/eco_retry.sh \
   $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
   $(FLOW_DIR)/config.mk
-FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha256 $(FLOW_DIR)/pre_final_report.tcl \
+FLOW_ECO2_INPUTS = $(FLOW_STAMPS)/eco.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/eco_retry.sh \
+  $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
+  $(FLOW_DIR)/config.mk
+FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco2.sha256 $(FLOW_DIR)/pre_final_report.tcl \
   $(FLOW_DIR)/post_final_report.tcl $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config.mk
 FLOW_VIEWS_INPUTS = $(FLOW_STAMPS)/finish.sha256 $(FLOW_DIR)/timing_model.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
   $(FLOW_DIR)/config.mk
 
-.PHONY: cts global_route route eco finish views
+.PHONY: cts global_route route eco eco2 finish views
 
 cts: $(FLOW_CTS_AFTER)
 	$(STAGE) cts $(FLOW_RESULTS)/4_cts.odb $(FLOW_CTS_INPUTS) -- \
@@ -99,7 +103,36 @@ eco: $(FLOW_ECO_AFTER)
 	  sh -c 'rm -f $(FLOW_OBJECTS)/5_5_eco_reroute.txt $(FLOW_LOGS)/5_5_eco_apply_attempt*.log \
 	  && $(call TIMED,5_4_eco) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  && $(FLOW_DIR)/eco_retry.sh $(FLOW_LOGS)/5_5_eco_apply.log $(FLOW_OBJECTS)/5_5_eco_reroute.txt \
-	    $(call TIMED,5_5_eco_apply) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply'
+	    $(call TIMED,5_5_eco_apply) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
+	  && mkdir -p $(FLOW_ECO2_RESULTS) \
+	  && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO2_RESULTS)/5_3_fillcell.odb \
+	  && cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO2_RESULTS)/5_1_grt.sdc'
+
+# A second round of the same ECO on the first round's routed database
+# The first round's edits are timed in its own session with the new nets unannotated, and its
+# detailed route moves the wires of the nets it touches: in run full-4e a clock buffer at a slow
+# register clock pin clocked that register 46 ps later than the session read (its input took the
+# long wire's 126 ps of slew), and a rerouted clock net clocked a crossbar register earlier, which
+# left setup at -34.3 ps and hold at -9.3 ps. The second round extracts the first round's routed
+# database, times it and mends what is left. It runs as the flow variant eco2, so that its
+# database, edits and logs stay apart, and the first round's result stays its input.
+FLOW_ECO2_RESULTS = $(FLOW_BUILD)/results/asap7/bru/eco2
+FLOW_ECO2_OBJECTS = $(FLOW_BUILD)/objects/asap7/bru/eco2
+FLOW_ECO2_LOGS = $(FLOW_BUILD)/logs/asap7/bru/eco2
+TIMED2 = /usr/bin/time -a -o $(FLOW_ECO2_LOGS)/$(1).log \
+  -f "Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB."
+
+eco2: $(FLOW_ECO2_AFTER)
+	$(STAGE) eco2 $(FLOW_ECO2_RESULTS)/5_route.odb $(FLOW_ECO2_INPUTS) $(FLOW_ECO2_RESULTS)/5_3_fillcell.odb -- \
+	  sh -c 'mkdir -p $(FLOW_ECO2_LOGS) $(FLOW_ECO2_OBJECTS) \
+	  && rm -f $(FLOW_ECO2_OBJECTS)/5_5_eco_reroute.txt $(FLOW_ECO2_LOGS)/5_5_eco_apply_attempt*.log \
+	  && $(call TIMED2,5_4_eco) $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  && $(FLOW_DIR)/eco_retry.sh $(FLOW_ECO2_LOGS)/5_5_eco_apply.log $(FLOW_ECO2_OBJECTS)/5_5_eco_reroute.txt \
+	    $(call TIMED2,5_5_eco_apply) $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
+	  && cp $(FLOW_ECO2_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.odb \
+	  && cp $(FLOW_ECO2_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc \
+	  && cp $(FLOW_ECO2_LOGS)/5_4_eco.log $(FLOW_LOGS)/5_6_eco2.log \
+	  && cp $(FLOW_ECO2_LOGS)/5_5_eco_apply.log $(FLOW_LOGS)/5_7_eco2_apply.log'
 
 finish: $(FLOW_FINISH_AFTER)
 	$(STAGE) finish $(FLOW_RESULTS)/bru.lef $(FLOW_FINISH_INPUTS) -- \
