@@ -229,5 +229,55 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - 0 beyond a stock block's classes
      - 71,122 cells, 9,740.3 um² (5.51% SLVT)
      - :doc:`closure`, :doc:`signoff`, :doc:`release-1.0`
+   * - full-5, clock buffers moved to their loads after the tree (from full-4's placement)
+     - 1711b47 with ``flow/post_cts.tcl`` moving 42 clock buffers and keeping the repairs off the tree (not kept)
+     - clock tree
+     - −18.64
+     - −45.1
+     - +14.74
+     - not run
+     - not run
+     - 8,886 hold buffers
+     - :doc:`closure`
+   * - full-5, global route with repair
+     - as above
+     - global route
+     - −23.36
+     - −108.1
+     - +14.46
+     - 0 on every layer
+     - not run
+     - 1,206 more hold buffers; 39 clock pins over 50 ps at SS in the estimate (99 in full-4)
+     - :doc:`closure`
+   * - full-5, detailed route, extracted in the ECO's session (stopped there)
+     - as above
+     - routed database
+     - −21.27
+     - −64.7
+     - −23.45
+     - 0 router violations
+     - not run
+     - 6 clock pins over 58 ps at SS (23 in full-4)
+     - :doc:`closure`
+   * - full-4e, first ECO round (clock buffers at 23 slow clock pins, SL on 3 port-register leaves, 78 swaps, 6 hold and 2 slew buffers), on a copy of full-4's build
+     - 84c8830 (stages through routing as full-4)
+     - sign-off by ``make signoff`` (SIGNOFF FAIL)
+     - −34.3
+     - −551 (44 endpoints)
+     - −9.29 (FF, 13 endpoints)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - clock pins: 0 over 60 ps at TT; port registers 56.6 ps from the mean at SS
+     - :doc:`closure`
+   * - full-4e, second ECO round (101 swaps, 2 useful-skew and 19 hold buffers), signed off in both modes
+     - fb98777 (first round at 84c8830)
+     - sign-off (SIGNOFF OPEN)
+     - +0.9
+     - 0
+     - +0.17 (FF)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - 71,151 cells, 9,743.7 um² (5.65% SLVT)
+     - :doc:`closure`, :doc:`signoff`, :doc:`release-1.1`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.
