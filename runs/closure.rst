@@ -141,8 +141,9 @@ Port registers, most after the mean    43.0 ps (6 registers)        48.4 ps (13 
 moves took most of the slow clock pins away, but not all: two nets whose loads lie far apart in several
 directions, the read gates of macros 1 and 5 and one crossbar register behind ``clkbuf_3_0_0`` of the
 crossbar's data clock, got slower (up to 103 ps), and the late port registers moved to two other leaves of the
-product input, 48 ps after the mean, which the ECO's SL swap on a leaf (about 4 to 8 ps) would not bring within
-the bound with sign-off's 3 ps gap. The worst setup path moved to macro 7's write data (the slow leaves that the
+product input, 48 ps after the mean in the ECO's session, which reads about 3 ps less than sign-off; the ECO
+gave their two leaves SL, and whether that brought them within the bound was not measured (full-5 was not run that
+far). The worst setup path moved to macro 7's write data (the slow leaves that the
 moves removed had clocked it late). The ECO's session read setup +2.3 ps and hold +0.37 ps after its edits,
 against +11.8 and +0.34 on full-4's database; full-5 was stopped there and not run to sign-off, and
 ``flow/post_cts.tcl`` on main does not move clock buffers.
@@ -161,8 +162,9 @@ The first round, signed off by ``make signoff`` at 84c8830, closed the clock-pin
 It broke three things that its session could not see, because it times its new nets unannotated: the buffer at
 ``u_update.gen_word[1].select_half_q`` took the long wire's 126 ps of slew at its input and clocked that register
 46 ps later, which left the update write-back at −34.3 ps at SS (44 endpoints); the rerouted net of
-``clkbuf_3_0_0`` of the crossbar's data clock clocked ``x_base[391]`` earlier, which left hold at −9.3 ps at FF
-(13 endpoints); and the rerouted net of ``clkbuf_5_2__f_clk_regs``, which had lost that sink, reached the three
+``clkbuf_3_0_0`` of the crossbar's data clock, which had lost ``x_base[263]``, reached the leaf of ``x_base[391]``
+with 84 ps of slew in place of 151 and clocked it 26 ps earlier at FF, which left hold at −9.3 ps at FF (13
+endpoints); and the rerouted net of ``clkbuf_5_2__f_clk_regs``, which had lost that sink, reached the three
 leaves of the late port registers with 148 ps of slew in place of 95, 17 ps later, which undid the SL swaps and
 took the port registers to 56.6 ps from the mean at SS (53.2 at TT, 51.8 at FF, where full-4 passed). A second
 round of the same ECO (stage ``eco2``, flow variant eco2) now extracts the first round's routed database and

@@ -26,11 +26,12 @@ as fixed.
 
 Release 1.1 is the whole `make signoff` run full-4e, recorded in `runs/release-1.1.rst` with its commit, the
 verdicts as printed, each stage's run time and peak memory, and the checksums of the hand-off views. Its stages ran
-in run full-4's build (release 1.0), which began from an empty folder, copied: synthesis and floorplan at d03c96a,
+in a copy of run full-4's build (release 1.0), which began from an empty folder: synthesis and floorplan at d03c96a,
 placement to detailed routing at e3b3556, the first ECO round at 84c8830, and the second round, finish and views at
 fb98777. The first round ran before its recipe copied its database into the second round's folder, so that copy
 was made by hand with the recipe's commands. Every stage input is the same at the release commit, so make finds
-each stage up to date there by its content stamp; a clean checkout runs the same stages in one build. The
+each stage up to date there by its content stamp; a clean checkout runs the same stages in one build, which was
+not run for this release. The
 LEF abstract and the Liberty views at SS, TT and FF are committed in `views/`; the netlist, GDS, SPEF and database
 are build outputs. **The block is not signed off**: sign-off ends SIGNOFF OPEN, with one clock item open (below), so
 `signoff run --release` was not run. Release 1.0 (run full-4, `runs/release-1.0.rst`) had two clock items open; its
@@ -81,7 +82,8 @@ hold in both modes at SS, TT and FF, slew and capacitance, the clock-pin slew at
 drop, power, equivalence, crossings and the rebuilt views. How each class of full-2's misses was closed is in
 `runs/closure.rst`.
 
-Open, in `signoff/pending` with its figure and cause:
+Open: the first item below is in `signoff/pending` with its figure and cause; the others pass sign-off and are
+listed as weaknesses.
 
 - Port register clock arrival: 56.6 ps from the mean at SS, 53.2 at TT and 51.8 at FF, against 43.5, on the 6
   registers behind three leaf buffers of the ungated branch, which the tree's latency balancing clocks behind two
@@ -89,8 +91,8 @@ Open, in `signoff/pending` with its figure and cause:
   but also rerouted the net above them when it buffered another sink of that net for slew, and the new route
   reaches them 17 ps later. Five attempts are in `runs/closure.rst`; a leaf of their own near the mean arrival is
   the next step.
-- Setup at SS and hold at FF are met by +0.9 ps and +0.17 ps. Both are within the margins that the flow repairs to
-  before routing, so a change anywhere in the flow may tip them.
+- Setup at SS and hold at FF are met by +0.9 ps and +0.17 ps, far below the 30 ps and 15 ps margins that the flow
+  repairs to before routing, so a change anywhere in the flow may tip them.
 - Two mutants survive in some draws (the read register's gate enable and the stage X data gate's advance term held
   at 1). Neither changes any port, and the bench cannot reach inside the block, so neither has a test; the release
   run caught 29 of 30.
