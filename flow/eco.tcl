@@ -55,7 +55,7 @@ set before [bru_masters $block]
 # Leave the clock tree's cells and the clock gates alone, but for the leaves below
 proc bru_skip {cell} {
   set name [get_full_name $cell]
-  return [expr {[regexp {^(clkbuf|clkload|delaybuf|eco_skew|eco_clock)} $name] || [string match ICG* [get_property $cell ref_name]]}]
+  return [expr {[regexp {^(clkbuf|clkload|delaybuf|eco_skew|eco_clock|eco_repeat)} $name] || [string match ICG* [get_property $cell ref_name]]}]
 }
 
 # Bring the late port registers nearer the mean
@@ -93,7 +93,15 @@ if {[llength $arrivals] == 0} {
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 puts [format "bru: %d port registers on clk, mean clock arrival %.1f ps" [llength $arrivals] $mean]
+# A leaf whose own input slew is over 80 ps here sits at the end of a long wire, and gets no swap:
+# the net that drives it gets a repeater instead (below, with the other buffers). On run full-4e's
+# routed database, on sign-off's SS parasitics, the three leaves of the six late registers sat
+# 111 to 122 um from clkbuf_5_2__f_clk_regs, on a 127 um net (M4 and M5) with 148 ps of slew at
+# their inputs: that net and its buffer took 79 ps, and the leaves 46 ps more, where a leaf of the
+# same branch 16 um from that buffer had its input at 361 ps and its registers at 404, 36 ps before
+# theirs. Sign-off of run full-4 read 95 ps there; full-4e's first ECO round rerouted the net, to 148.
 set clock_swaps {}
+set repeat_nets {}
 dict for {name clock_pin} $port_cells {
   set arrival [get_property $clock_pin arrival_max_rise]
   if {$arrival eq "" || abs($arrival) > 1e6 || $arrival - $mean <= 35.0} {
@@ -101,11 +109,15 @@ dict for {name clock_pin} $port_cells {
   }
   set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
   set buffer [get_cells -of_objects $driver]
-  if {[regexp {^(.*_ASAP7_75t_)L$} [get_property $buffer ref_name] -> stem]} {
+  set leaf_input [get_pins -of_objects $buffer -filter "direction == input"]
+  set leaf_slew [get_property $leaf_input slew_max]
+  if {[llength $leaf_input] == 1 && $leaf_slew ne "" && $leaf_slew > 80.0} {
+    dict set repeat_nets [get_full_name [get_nets -of_objects $leaf_input]] 1
+  } elseif {[regexp {^(.*_ASAP7_75t_)L$} [get_property $buffer ref_name] -> stem]} {
     dict set clock_swaps [get_full_name $buffer] [list $buffer ${stem}SL]
   }
-  puts [format "bru: port register %s at %.1f ps, %.1f after the mean, leaf %s" $name $arrival \
-    [expr {$arrival - $mean}] [get_full_name $buffer]]
+  puts [format "bru: port register %s at %.1f ps, %.1f after the mean, leaf %s, its input slew %s ps" $name \
+    $arrival [expr {$arrival - $mean}] [get_full_name $buffer] $leaf_slew]
 }
 foreach choice [dict values $clock_swaps] {
   [sta::sta_to_db_inst [lindex $choice 0]] setDoNotTouch 0
@@ -293,6 +305,57 @@ proc bru_location {pin} {
 }
 set edits {}
 
+# Repeaters on the long clock nets above late port registers
+# Each net found above gets a BUFx12, the tree's own buffer, that drives its loads more than 40 um
+# from its driver, placed midway between the driver and those loads: the long wire is cut in two,
+# and the leaves take their input from a near driver. The new nets are timed here unannotated, so
+# the registers read earlier than they will be once routed; the second round (stage eco2) times
+# them on their routes.
+set repeat_master BUFx12_ASAP7_75t_L
+set repeat_far 40.0
+set repeaters 0
+bru_retime
+foreach net_name [lsort [dict keys $repeat_nets]] {
+  set net [get_nets [bru_escape $net_name]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    utl::error FLW 937 "ECO: the clock net $net_name has no single driver."
+  }
+  lassign [bru_location $driver] dx dy
+  set far {}
+  set fx 0.0
+  set fy 0.0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [bru_location $load] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > $repeat_far} {
+      lappend far [bru_escape [get_full_name $load]]
+      set fx [expr {$fx + $lx}]
+      set fy [expr {$fy + $ly}]
+    }
+  }
+  if {[llength $far] == 0} {
+    puts "bru: clock net $net_name has no load over $repeat_far um from its driver, no repeater"
+    continue
+  }
+  set location [list [expr {($dx + $fx / [llength $far]) / 2.0}] [expr {($dy + $fy / [llength $far]) / 2.0}]]
+  set buffer eco_repeat_$repeaters
+  set arguments [list -buffer_cell $repeat_master -buffer_name $buffer -net_name ${buffer}_net -location $location]
+  insert_buffer -load_pins [bru_pins $far] {*}$arguments
+  lappend edits [list insert_buffer -load_pins $far {*}$arguments]
+  puts [format "bru: repeater %s at (%.1f, %.1f) on %s, driving %d of its loads: %s" $buffer {*}$location \
+    $net_name [llength $far] [join $far]]
+  incr repeaters
+}
+bru_retime
+dict for {name clock_pin} $port_cells {
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival ne "" && abs($arrival) < 1e6 && $arrival - $mean > 35.0} {
+    puts [format "bru: port register %s at %.1f ps with the repeaters, %.1f after the mean" $name $arrival \
+      [expr {$arrival - $mean}]]
+  }
+}
+puts "bru: $repeaters clock repeaters tried"
+
 # Clock pins over the slew bound
 # The specification bounds the slew at every clock pin to 60 ps at TT. A clock net whose register or
 # clock gate pins read over 58 ps here at SS (5 to 11% above TT on run full-4: 79.5 ps here for 75.3
@@ -462,7 +525,7 @@ if {[llength $edits] > 200} {
 set changed 0
 dict for {name master} [bru_masters $block] {
   if {![dict exists $before $name]} {
-    if {![regexp {^eco_(hold|slew|skew|clock)_[0-9]+} $name]} {
+    if {![regexp {^eco_(hold|slew|skew|clock|repeat)_[0-9]+} $name]} {
       utl::error FLW 931 "The ECO added $name, which is not one of its buffers."
     }
     continue
@@ -479,7 +542,7 @@ dict for {name master} [bru_masters $block] {
 if {[dict size [bru_masters $block]] != [dict size $before] + [llength $edits]} {
   utl::error FLW 932 "The ECO changed the number of instances by more than its [llength $edits] buffers."
 }
-puts "bru: $changed cells swapped in all ($setup_swaps for setup, $slew_swaps for slew, $hold_swaps for hold), $clock_slew_buffers clock slew, $skew_buffers clock delay, $hold_buffers hold and $slew_buffers slew buffers added"
+puts "bru: $changed cells swapped in all ($setup_swaps for setup, $slew_swaps for slew, $hold_swaps for hold), $repeaters clock repeaters, $clock_slew_buffers clock slew, $skew_buffers clock delay, $hold_buffers hold and $slew_buffers slew buffers added"
 bru_report "after the ECO"
 foreach scene [get_scenes] {
   report_checks -scenes $scene -path_delay max -group_path_count 1 -format end
