@@ -55,7 +55,7 @@ set before [bru_masters $block]
 # Leave the clock tree's cells and the clock gates alone, but for the leaves below
 proc bru_skip {cell} {
   set name [get_full_name $cell]
-  return [expr {[regexp {^(clkbuf|clkload|delaybuf|eco_skew|eco_clock|eco_repeat)} $name] || [string match ICG* [get_property $cell ref_name]]}]
+  return [expr {[regexp {^(clkbuf|clkload|delaybuf|eco_skew|eco_clock|eco_branch)} $name] || [string match ICG* [get_property $cell ref_name]]}]
 }
 
 # Bring the late port registers nearer the mean
@@ -94,14 +94,15 @@ if {[llength $arrivals] == 0} {
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 puts [format "bru: %d port registers on clk, mean clock arrival %.1f ps" [llength $arrivals] $mean]
 # A leaf whose own input slew is over 80 ps here sits at the end of a long wire, and gets no swap:
-# the net that drives it gets a repeater instead (below, with the other buffers). On run full-4e's
-# routed database, on sign-off's SS parasitics, the three leaves of the six late registers sat
-# 111 to 122 um from clkbuf_5_2__f_clk_regs, on a 127 um net (M4 and M5) with 148 ps of slew at
-# their inputs: that net and its buffer took 79 ps, and the leaves 46 ps more, where a leaf of the
-# same branch 16 um from that buffer had its input at 361 ps and its registers at 404, 36 ps before
-# theirs. Sign-off of run full-4 read 95 ps there; full-4e's first ECO round rerouted the net, to 148.
+# it gets a branch of its own one buffer level higher instead (below, with the other buffers). On
+# run full-4e's routed database, on sign-off's SS parasitics, the three leaves of the six late
+# registers sat 111 to 122 um from their parent clkbuf_5_2__f_clk_regs, on a 127 um net (M4 and M5)
+# with 148 ps of slew at their inputs: that buffer and its net took 79 ps, and the leaves 46 ps
+# more, where a leaf of the same parent 16 um from it had its input at 361 ps and its registers at
+# 404, 36 ps before theirs. Sign-off of run full-4 read 95 ps there; full-4e's first ECO round
+# rerouted the net, to 148.
 set clock_swaps {}
-set repeat_nets {}
+set branch_leaves {}
 dict for {name clock_pin} $port_cells {
   set arrival [get_property $clock_pin arrival_max_rise]
   if {$arrival eq "" || abs($arrival) > 1e6 || $arrival - $mean <= 35.0} {
@@ -112,7 +113,7 @@ dict for {name clock_pin} $port_cells {
   set leaf_input [get_pins -of_objects $buffer -filter "direction == input"]
   set leaf_slew [get_property $leaf_input slew_max]
   if {[llength $leaf_input] == 1 && $leaf_slew ne "" && $leaf_slew > 80.0} {
-    dict set repeat_nets [get_full_name [get_nets -of_objects $leaf_input]] 1
+    dict set branch_leaves [get_full_name $buffer] [get_full_name $leaf_input]
   } elseif {[regexp {^(.*_ASAP7_75t_)L$} [get_property $buffer ref_name] -> stem]} {
     dict set clock_swaps [get_full_name $buffer] [list $buffer ${stem}SL]
   }
@@ -305,56 +306,61 @@ proc bru_location {pin} {
 }
 set edits {}
 
-# Repeaters on the long clock nets above late port registers
-# Each net found above gets a BUFx12, the tree's own buffer, that drives its loads more than 40 um
-# from its driver, placed midway between the driver and those loads: the long wire is cut in two,
-# and the leaves take their input from a near driver. The new nets are timed here unannotated, so
-# the registers read earlier than they will be once routed; the second round (stage eco2) times
-# them on their routes.
-set repeat_master BUFx12_ASAP7_75t_L
-set repeat_far 40.0
-set repeaters 0
+# A branch of their own for the leaves of late port registers at the end of a long wire
+# A repeater midway on that net, tried first (run full-4f, not kept), made them 30 ps later once
+# routed: clkbuf_5_2__f to the repeater took 46 ps and the repeater to the leaves 54, against 79 for
+# the long net alone, since each BUFx12 level here costs 32 to 37 ps at SS. So such leaves are moved
+# up a level: they leave their parent's net, and a BUFx12, the tree's own buffer, placed beside the
+# driver of their grandparent's input net, drives them from that net. In full-4e that driver,
+# clkbuf_3_0_0_clk_regs, stands 85 um above the leaves (their parent 111 to 122 um away), and its
+# loads are clocked 32 ps before clkbuf_5_2__f's input. The new net is timed here unannotated, so
+# the registers read earlier than they will once routed; the second round (stage eco2) times them
+# on their routes. Each move is written for flow/eco_apply.tcl as bru_move_pins ahead of its buffer.
+set branch_master BUFx12_ASAP7_75t_L
+set branches 0
 bru_retime
-foreach net_name [lsort [dict keys $repeat_nets]] {
+set branch_groups {}
+dict for {leaf leaf_input} $branch_leaves {
+  set parent_net [get_nets -of_objects [get_pins [bru_escape $leaf_input]]]
+  set parent [get_cells -of_objects [get_pins -of_objects $parent_net -filter "direction == output"]]
+  set parent_input [get_pins -of_objects $parent -filter "direction == input"]
+  set grand [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $parent_input] -filter "direction == output"]]
+  set grand_input [get_pins -of_objects $grand -filter "direction == input"]
+  if {[llength $parent] != 1 || [llength $parent_input] != 1 || [llength $grand] != 1 || [llength $grand_input] != 1} {
+    utl::error FLW 937 "ECO: the leaf $leaf has no single parent and grandparent buffer above it."
+  }
+  dict lappend branch_groups [get_full_name [get_nets -of_objects $grand_input]] $leaf_input
+}
+dict for {net_name leaf_inputs} $branch_groups {
   set net [get_nets [bru_escape $net_name]]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
-    utl::error FLW 937 "ECO: the clock net $net_name has no single driver."
+    utl::error FLW 938 "ECO: the clock net $net_name has no single driver."
   }
-  lassign [bru_location $driver] dx dy
-  set far {}
-  set fx 0.0
-  set fy 0.0
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [bru_location $load] lx ly
-    if {abs($lx - $dx) + abs($ly - $dy) > $repeat_far} {
-      lappend far [bru_escape [get_full_name $load]]
-      set fx [expr {$fx + $lx}]
-      set fy [expr {$fy + $ly}]
-    }
+  set location [bru_location $driver]
+  set escaped [lmap pin $leaf_inputs {bru_escape $pin}]
+  foreach pin $escaped {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $net]
   }
-  if {[llength $far] == 0} {
-    puts "bru: clock net $net_name has no load over $repeat_far um from its driver, no repeater"
-    continue
-  }
-  set location [list [expr {($dx + $fx / [llength $far]) / 2.0}] [expr {($dy + $fy / [llength $far]) / 2.0}]]
-  set buffer eco_repeat_$repeaters
-  set arguments [list -buffer_cell $repeat_master -buffer_name $buffer -net_name ${buffer}_net -location $location]
-  insert_buffer -load_pins [bru_pins $far] {*}$arguments
-  lappend edits [list insert_buffer -load_pins $far {*}$arguments]
-  puts [format "bru: repeater %s at (%.1f, %.1f) on %s, driving %d of its loads: %s" $buffer {*}$location \
-    $net_name [llength $far] [join $far]]
-  incr repeaters
+  lappend edits [list bru_move_pins $escaped $net_name]
+  set buffer eco_branch_$branches
+  set arguments [list -buffer_cell $branch_master -buffer_name $buffer -net_name ${buffer}_net -location $location]
+  insert_buffer -load_pins [bru_pins $escaped] {*}$arguments
+  lappend edits [list insert_buffer -load_pins $escaped {*}$arguments]
+  puts [format "bru: branch %s at (%.1f, %.1f) on %s, driving %s" $buffer {*}$location $net_name [join $leaf_inputs]]
+  incr branches
 }
 bru_retime
 dict for {name clock_pin} $port_cells {
   set arrival [get_property $clock_pin arrival_max_rise]
-  if {$arrival ne "" && abs($arrival) < 1e6 && $arrival - $mean > 35.0} {
-    puts [format "bru: port register %s at %.1f ps with the repeaters, %.1f after the mean" $name $arrival \
+  if {$arrival ne "" && abs($arrival) < 1e6 && abs($arrival - $mean) > 35.0} {
+    puts [format "bru: port register %s at %.1f ps with the branches, %.1f from the mean" $name $arrival \
       [expr {$arrival - $mean}]]
   }
 }
-puts "bru: $repeaters clock repeaters tried"
+puts "bru: $branches clock branches tried"
 
 # Clock pins over the slew bound
 # The specification bounds the slew at every clock pin to 60 ps at TT. A clock net whose register or
@@ -517,15 +523,15 @@ dict for {net loads} $slew_pins {
   incr slew_buffers
 }
 puts "bru: $slew_buffers slew buffers tried"
-if {[llength $edits] > 200} {
-  utl::error FLW 934 "The ECO would add [llength $edits] buffers; that many belong to the stages before routing."
+if {[llength [lsearch -all -index 0 $edits insert_buffer]] > 200} {
+  utl::error FLW 934 "The ECO would add [llength [lsearch -all -index 0 $edits insert_buffer]] buffers; that many belong to the stages before routing."
 }
 
 # Report the swaps and the result
 set changed 0
 dict for {name master} [bru_masters $block] {
   if {![dict exists $before $name]} {
-    if {![regexp {^eco_(hold|slew|skew|clock|repeat)_[0-9]+} $name]} {
+    if {![regexp {^eco_(hold|slew|skew|clock|branch)_[0-9]+} $name]} {
       utl::error FLW 931 "The ECO added $name, which is not one of its buffers."
     }
     continue
@@ -539,10 +545,11 @@ dict for {name master} [bru_masters $block] {
     incr changed
   }
 }
-if {[dict size [bru_masters $block]] != [dict size $before] + [llength $edits]} {
-  utl::error FLW 932 "The ECO changed the number of instances by more than its [llength $edits] buffers."
+set inserted [llength [lsearch -all -index 0 $edits insert_buffer]]
+if {[dict size [bru_masters $block]] != [dict size $before] + $inserted} {
+  utl::error FLW 932 "The ECO changed the number of instances by more than its $inserted buffers."
 }
-puts "bru: $changed cells swapped in all ($setup_swaps for setup, $slew_swaps for slew, $hold_swaps for hold), $repeaters clock repeaters, $clock_slew_buffers clock slew, $skew_buffers clock delay, $hold_buffers hold and $slew_buffers slew buffers added"
+puts "bru: $changed cells swapped in all ($setup_swaps for setup, $slew_swaps for slew, $hold_swaps for hold), $branches clock branches, $clock_slew_buffers clock slew, $skew_buffers clock delay, $hold_buffers hold and $slew_buffers slew buffers added"
 bru_report "after the ECO"
 foreach scene [get_scenes] {
   report_checks -scenes $scene -path_delay max -group_path_count 1 -format end
@@ -568,5 +575,5 @@ foreach command $edits {
   puts $stream $command
 }
 close $stream
-puts "bru: [llength $edits] buffers written to $edits_file"
+puts "bru: $inserted buffers and [expr {[llength $edits] - $inserted}] pin moves written to $edits_file"
 puts "bru: swaps written to $swaps_file"

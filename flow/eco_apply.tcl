@@ -40,7 +40,7 @@ set buffers_file $::env(OBJECTS_DIR)/5_4_eco_buffers.tcl
 set commands {}
 set stream [open $buffers_file]
 foreach line [split [read $stream] \n] {
-  if {[string match insert_buffer* $line]} {
+  if {[string match insert_buffer* $line] || [string match bru_move_pins* $line]} {
     lappend commands $line
   }
 }
@@ -57,6 +57,27 @@ if {[llength $commands] > 0} {
   global_route -start_incremental
   set touched {}
   foreach command $commands {
+    # A clock pin moved to another net of the tree (flow/eco.tcl, branches of their own): both nets
+    # are routed again
+    if {[lindex $command 0] eq "bru_move_pins"} {
+      lassign $command - names net_name
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        utl::error FLW 951 "ECO: no net $net_name to move pins to."
+      }
+      foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+          utl::error FLW 952 "ECO: no single pin $name to move to $net_name."
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend touched [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend touched $net
+      continue
+    }
     set arguments [lrange $command 1 end]
     # Each load is looked up alone: get_pins on a list of several escaped names finds none (STA-0363)
     set pins {}
@@ -113,7 +134,7 @@ if {[llength $commands] > 0} {
     }
   }
   global_route -end_incremental
-  puts "bru: [llength $commands] buffers placed, [llength $touched] nets to route"
+  puts "bru: [llength [lsearch -all -index 0 $commands insert_buffer]] buffers placed, [llength $touched] nets to route"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -or_seed $::env(OR_SEED) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   filler_placement $::env(FILL_CELLS)
