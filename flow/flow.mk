@@ -54,18 +54,19 @@ images: place
 	  RUN_LOG_NAME_STEM=3_place_images
 
 # Stages after placement
-# FLOW_START names the first stage to run (cts, global_route, route, eco, eco2, finish or views). A build whose earlier
+# FLOW_START names the first stage to run (cts, global_route, route, eco, eco2, eco3, finish or views). A build whose earlier
 # stages were copied, or whose config.mk changed after them, resumes there without running them
 # again, while each stage still hashes the stamp of the stage before.
 FLOW_START ?= synth
-FLOW_LATER = $(wordlist $(1),8,cts global_route route eco eco2 finish views)
+FLOW_LATER = $(wordlist $(1),9,cts global_route route eco eco2 eco3 finish views)
 FLOW_CTS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,1)),,place)
 FLOW_GRT_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,2)),,cts)
 FLOW_ROUTE_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,3)),,global_route)
 FLOW_ECO_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,4)),,route)
 FLOW_ECO2_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,5)),,eco)
-FLOW_FINISH_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,6)),,eco2)
-FLOW_VIEWS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,7)),,finish)
+FLOW_ECO3_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,6)),,eco2)
+FLOW_FINISH_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,7)),,eco3)
+FLOW_VIEWS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,8)),,finish)
 
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha256 $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
   $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
@@ -78,12 +79,14 @@ FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/ec
 FLOW_ECO2_INPUTS = $(FLOW_STAMPS)/eco.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/eco_retry.sh \
   $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
   $(FLOW_DIR)/config.mk
-FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco2.sha256 $(FLOW_DIR)/pre_final_report.tcl \
+FLOW_ECO3_INPUTS = $(FLOW_STAMPS)/eco2.sha256 $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_apply.tcl \
+  $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
+FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco3.sha256 $(FLOW_DIR)/pre_final_report.tcl \
   $(FLOW_DIR)/post_final_report.tcl $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config.mk
 FLOW_VIEWS_INPUTS = $(FLOW_STAMPS)/finish.sha256 $(FLOW_DIR)/timing_model.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
   $(FLOW_DIR)/config.mk
 
-.PHONY: cts global_route route eco eco2 finish views
+.PHONY: cts global_route route eco eco2 eco3 finish views
 
 cts: $(FLOW_CTS_AFTER)
 	$(STAGE) cts $(FLOW_RESULTS)/4_cts.odb $(FLOW_CTS_INPUTS) -- \
@@ -133,6 +136,30 @@ eco2: $(FLOW_ECO2_AFTER)
 	  && cp $(FLOW_ECO2_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc \
 	  && cp $(FLOW_ECO2_LOGS)/5_4_eco.log $(FLOW_LOGS)/5_6_eco2.log \
 	  && cp $(FLOW_ECO2_LOGS)/5_5_eco_apply.log $(FLOW_LOGS)/5_7_eco2_apply.log'
+
+# Hold margin by threshold swaps on the second round's routed database (flow/eco_hold.tcl)
+# The ECO's session reads hold a fraction of a picosecond better than sign-off (run full-4g: +0.02 ps
+# against -0.313 on one endpoint), so this stage swaps the drivers of the endpoints it reads under
+# 2 ps to a slower threshold. Swaps need no routing; it runs as the flow variant eco3 on a copy of
+# the second round's own result, so that its input stays put when it runs again.
+FLOW_ECO3_RESULTS = $(FLOW_BUILD)/results/asap7/bru/eco3
+FLOW_ECO3_OBJECTS = $(FLOW_BUILD)/objects/asap7/bru/eco3
+FLOW_ECO3_LOGS = $(FLOW_BUILD)/logs/asap7/bru/eco3
+TIMED3 = /usr/bin/time -a -o $(FLOW_ECO3_LOGS)/$(1).log \
+  -f "Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB."
+
+eco3: $(FLOW_ECO3_AFTER)
+	$(STAGE) eco3 $(FLOW_ECO3_RESULTS)/5_route.odb $(FLOW_ECO3_INPUTS) $(FLOW_ECO2_RESULTS)/5_route.odb -- \
+	  sh -c 'mkdir -p $(FLOW_ECO3_RESULTS) $(FLOW_ECO3_LOGS) $(FLOW_ECO3_OBJECTS) \
+	  && cp $(FLOW_ECO2_RESULTS)/5_route.odb $(FLOW_ECO3_RESULTS)/5_3_fillcell.odb \
+	  && cp $(FLOW_ECO2_RESULTS)/5_route.sdc $(FLOW_ECO3_RESULTS)/5_1_grt.sdc \
+	  && rm -f $(FLOW_ECO3_LOGS)/5_4_eco.log $(FLOW_ECO3_LOGS)/5_5_eco_apply.log \
+	  && $(call TIMED3,5_4_eco) $(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(FLOW_DIR)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  && $(call TIMED3,5_5_eco_apply) $(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
+	  && cp $(FLOW_ECO3_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.odb \
+	  && cp $(FLOW_ECO3_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc \
+	  && cp $(FLOW_ECO3_LOGS)/5_4_eco.log $(FLOW_LOGS)/5_8_eco3_hold.log \
+	  && cp $(FLOW_ECO3_LOGS)/5_5_eco_apply.log $(FLOW_LOGS)/5_9_eco3_apply.log'
 
 finish: $(FLOW_FINISH_AFTER)
 	$(STAGE) finish $(FLOW_RESULTS)/bru.lef $(FLOW_FINISH_INPUTS) -- \
