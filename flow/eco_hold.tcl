@@ -1,10 +1,11 @@
 # Hold margin by threshold swaps on the second ECO round's routed database (stage eco3)
-# The ECO's own session (flow/eco.tcl) mends hold endpoints that it reads below 0, but its extraction
-# reads hold a little better than sign-off's: in run full-4g its second round read +0.02 ps at FF
-# after its edits, and sign-off read -0.313 ps on u_load_in.out_data[36] SI. This step gives the
-# driver of each endpoint that it reads under 2 ps of hold a slower threshold (SL goes to L, L to R),
-# where that pin keeps at least 25 ps of setup, or else the cell before it. Swaps keep each cell's
-# outline and wires, so flow/eco_apply.tcl applies them without routing.
+# The ECO's rounds (flow/eco.tcl) time their edits before those are routed, and mend hold endpoints
+# that they read below 0. In run full-4g the second round read +0.02 ps at FF after its edits; once
+# they were routed, sign-off read -0.313 ps on u_load_in.out_data[36] SI, and this step's own
+# extraction of the routed database read -0.31 ps as well. So this step, on the routed result, gives
+# the driver of each endpoint that it reads under 2 ps of hold a slower threshold (SL goes to L, L to
+# R), where that pin keeps at least 25 ps of setup, or else the cell before it. Swaps keep each
+# cell's outline and wires, so flow/eco_apply.tcl applies them without routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
@@ -82,8 +83,8 @@ for {set round 1} {$round <= 3} {incr round} {
       if {$setup ne "" && $setup >= $setup_floor && [regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavor]
           && [[ord::get_db] findMaster $stem[dict get $slower $flavor]] ne "NULL"} {
         replace_cell $cell $stem[dict get $slower $flavor]
-        puts [format "bru: hold %.2f ps at %s: %s %s to %s (setup %.1f ps at its pin)" [get_property $end slack_min] \
-          [get_full_name $end] $name $master $stem[dict get $slower $flavor] $setup]
+        puts [format "bru: hold at %s, %.2f ps after the swap: %s %s to %s (setup %.1f ps at its pin before)" \
+          [get_full_name $end] [get_property $end slack_min] $name $master $stem[dict get $slower $flavor] $setup]
         incr done
         break
       }

@@ -138,9 +138,9 @@ eco2: $(FLOW_ECO2_AFTER)
 	  && cp $(FLOW_ECO2_LOGS)/5_5_eco_apply.log $(FLOW_LOGS)/5_7_eco2_apply.log'
 
 # Hold margin by threshold swaps on the second round's routed database (flow/eco_hold.tcl)
-# The ECO's session reads hold a fraction of a picosecond better than sign-off (run full-4g: +0.02 ps
-# against -0.313 on one endpoint), so this stage swaps the drivers of the endpoints it reads under
-# 2 ps to a slower threshold. Swaps need no routing; it runs as the flow variant eco3 on a copy of
+# The ECO's rounds time their edits before routing them (run full-4g: +0.02 ps at FF in the second
+# round's session, -0.313 ps at sign-off once routed), so this stage extracts the routed result and
+# swaps the drivers of the endpoints it reads under 2 ps to a slower threshold. Swaps need no routing; it runs as the flow variant eco3 on a copy of
 # the second round's own result, so that its input stays put when it runs again.
 FLOW_ECO3_RESULTS = $(FLOW_BUILD)/results/asap7/bru/eco3
 FLOW_ECO3_OBJECTS = $(FLOW_BUILD)/objects/asap7/bru/eco3
