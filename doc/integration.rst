@@ -4,8 +4,8 @@ Gianfarrow-BRU integration notes
 The block ``bru`` is the blind-rotation engine of the accelerator, hardened as one flat ASAP7 block with an
 L-shaped outline. The top level places 32 of them, each beside its key-product partition, with the neighbour's
 twiddle store in the block's notch. What the ports do is specified in :doc:`interface`, and the floorplan and
-clocking are derived in :doc:`specification`. Every measured figure below comes from the release run (release 1.1,
-run full-4e), whose record gives its commit.
+clocking are derived in :doc:`specification`. Every measured figure below comes from the release run (release 1.2,
+run full-4h), whose record gives its commit.
 
 Hand-off views
 --------------
@@ -125,8 +125,8 @@ Liberty views needs nothing more, because their arcs already contain it.
 =======  ===========================  ===========================  ===========================
 Clock    SS (the release run)         TT (the release run)         FF (the release run)
 =======  ===========================  ===========================  ===========================
-clk      357.1 ps                     268.2 ps                     218.2 ps
-cfg_clk  96.7 ps                      72.8 ps                      59.5 ps
+clk      356.9 ps                     268.1 ps                     218.1 ps
+cfg_clk  96.8 ps                      72.8 ps                      59.5 ps
 =======  ===========================  ===========================  ===========================
 
 Every timed port is registered at the boundary. A budget is the part of the cycle that belongs to the top, counted
@@ -137,8 +137,8 @@ its own hold. Setup is timed at SS and hold at FF. rst_n and cfg_rst_n are async
 =================  =======================  =======  ======  ==========================  ==========================
 Interface          Ports                    Clock    Budget  Worst setup slack, SS       Worst hold slack, FF
 =================  =======================  =======  ======  ==========================  ==========================
-Key-product        dig\_\*, prd\_\*         clk      350 ps  +29.5 ps                    +10.2 ps
-Front-end streams  rot\_\*, ld\_\*, ul\_\*  clk      480 ps  +29.2 ps                    +8.0 ps
+Key-product        dig\_\*, prd\_\*         clk      350 ps  +27.8 ps                    +10.1 ps
+Front-end streams  rot\_\*, ld\_\*, ul\_\*  clk      480 ps  +24.1 ps                    +7.8 ps
 Register port      reg\_\*                  cfg_clk  2.0 ns  +1,690 ps                   +14.5 ps
 =================  =======================  =======  ======  ==========================  ==========================
 
@@ -271,6 +271,6 @@ Part                                         Power (the release run)
 ===========================================  =======================
 Eight fakeram_256x128 macros                 66.3 mW
 Standard cells and wires                     32.6 mW
-Clock tree, within the line above            8.1 mW
-Total                                        98.9 mW
+Clock tree, within the line above            8.0 mW
+Total                                        98.8 mW
 ===========================================  =======================

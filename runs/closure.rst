@@ -3,8 +3,10 @@ Closure
 
 Run full-2 (commit 2a1c27e) ended SIGNOFF OPEN with six classes of misses. Each was taken to its cause and fixed
 in the stage where it arises, in run full-4 (``make signoff`` from a clean checkout on 8 threads with the fixed
-seed), and the clock-pin slew in run full-4e, which is full-4's build with the ECO stage in two rounds (release
-1.1). Figures before are full-2's sign-off; figures after are full-4e's sign-off, with full-4's where it differed.
+seed), the clock-pin slew in run full-4e, which is full-4's build with the ECO stage in two rounds (release
+1.1), and the port register clock arrival in run full-4h, which is full-4's build with the ECO rounds of full-4g
+and a hold margin stage (release 1.2, SIGNOFF PASS). Figures before are full-2's sign-off; figures after are
+full-4h's sign-off, with earlier runs' where they differed.
 
 .. list-table::
    :header-rows: 1
@@ -14,20 +16,20 @@ seed), and the clock-pin slew in run full-4e, which is full-4's build with the E
      - Before (full-2)
      - Cause
      - Fix and stage
-     - After (full-4e)
+     - After (full-4h)
      - Commit
    * - Setup at SS
      - −25.0 ps, 34 endpoints, TNS −153 ps (update write-back)
      - A select register of each macro pair drove 41 word selects through one BUFx12f leaf, and the margin of the repairs (5 ps) did not carry the 25 to 30 ps that setup lost from global route to extraction. Run full-4 also showed that the resize and placement hooks repaired with the platform's excluded HB delay cells, because ORFS applies DONT_USE_CELLS only after those hooks.
      - Placement: repair trees bounded to fanout 20 and the excluded cells applied in both hooks (``flow/pre_resize.tcl``, ``flow/post_place.tcl``). Clock tree and global route: setup margin 30 ps (``flow/config.mk``). ECO: threshold swaps on the extracted database (72 cells to SL).
-     - +0.9 ps at SS (sign-off, func; full-4 +12.2). Flow: −6.98 ps at global route, −31.3 ps after detailed routing; full-4e's first ECO round left −34.3 ps (a clock buffer on a launch register, below), its second round 97 swaps and 2 useful-skew buffers
-     - 287dbec, e3b3556, b3fa2b3, fb98777
+     - +7.2 ps at SS (sign-off, func; full-4 +12.2, full-4e +0.9). Flow: −6.98 ps at global route, −31.3 ps after detailed routing; full-4e's first ECO round left −34.3 ps (a clock buffer on a launch register, below), its second round 97 swaps and 2 useful-skew buffers; full-4h's rounds 72 and 9 swaps to SL
+     - 287dbec, e3b3556, b3fa2b3, fb98777, 664a070
    * - Hold at FF
      - −4.06 ps, 8 endpoints
      - Detailed routing moved hold on a few endpoints by up to 40 ps against the global route's estimate (full-4: +14.7 ps at global route, −26.2 ps after extraction on ``u_update.x_product[81]`` SI), which threshold swaps alone cannot recover.
      - Clock tree and global route: hold margin 15 ps. ECO: slower threshold on 2 drivers and 6 BUFx2 delay buffers, placed with every other cell locked and routed in an incremental global and detailed route (``flow/eco.tcl``, ``flow/eco_apply.tcl``).
-     - met in func and shift: +0.17 ps at FF, +6.0 ps at SS (sign-off; full-4 +1.8 at FF); full-4e's first ECO round left −9.3 ps, its second round 19 delay buffers
-     - 287dbec, b3fa2b3, 358f89f, fb98777
+     - met in func and shift: +0.13 ps at FF, +4.0 ps at SS, +9.8 ps at TT (sign-off; full-4 +1.8 at FF, full-4e +0.17). Full-4g's two ECO rounds (40 and 28 delay buffers) left −0.313 ps at FF on one scan input once routed; the hold margin stage ``eco3`` (``flow/eco_hold.tcl``) swapped 7 drivers to a slower threshold without routing
+     - 287dbec, b3fa2b3, 358f89f, fb98777, 62a8a97
    * - Slew over the Liberty limit
      - 16 pins at SS, worst 613 ps
      - Long nets repaired only to the limit before routing, and the scan enable tree, which repair after placement skips because case analysis holds ``scan_en`` (full-4: 23 pins after routing, 20 of them SE pins up to 387 ps).
@@ -49,9 +51,9 @@ seed), and the clock-pin slew in run full-4e, which is full-4's build with the E
    * - Port register clock arrival
      - 54.3 ps from the mean on 2 of 1,920 port registers (limit 43.5)
      - The read registers behind one slow leaf (full-2); in full-4 the registers of the ungated branch, which the tree's latency balancing delays with two root delay buffers.
-     - The same clock tree changes as above; in full-4d the ECO also gave the leaf buffers of the six latest port registers the SL threshold, and stopped with the moves (below). Full-5 moved the tree's buffers to their loads at the tree stage, and full-4e gave the three leaves SL in the ECO (below).
-     - 56.6 ps at SS, 53.2 at TT, 51.8 at FF on 6 registers, worst ``u_registers.error_q[0]`` (last flip-flop of scan chain 5, on the ungated branch); open. Full-4: 46.0 ps at SS alone. Full-4e's SL on the three leaves was undone when the first ECO round rerouted the net above them (148 ps of slew at the leaves in place of 95, 17 ps later)
-     - 287dbec, 84c8830
+     - The same clock tree changes as above; in full-4d the ECO also gave the leaf buffers of the six latest port registers the SL threshold, and stopped with the moves (below). Full-5 moved the tree's buffers to their loads at the tree stage, and full-4e gave the three leaves SL in the ECO (below). Full-4f put a repeater on the long net above the three leaves (30 ps later once routed, stopped). Full-4g gave the three leaves a branch of their own, a BUFx12 beside the driver of their grandparent's input net, in the ECO's first round (below).
+     - 40.2 ps at SS, 30.2 at TT, 23.6 at FF, worst the early ``u_datapath.u_align.l_plain[71]``, 0 of 1,920 over; the six late registers 7 ps before the mean in the second round's session. Full-4: 46.0 ps at SS alone; full-4e: 56.6 ps at SS on the six (148 ps of slew at their leaves after the first round's reroute of the net above them)
+     - 287dbec, 84c8830, 664a070
 
 Other findings
 --------------
@@ -175,6 +177,36 @@ sign-off read setup +0.875 ps at SS and hold +0.167 ps at FF, and every clock pi
 ps). The port registers stayed 56.6 ps from the mean: the second round found their leaves on SL already and had
 nothing more to swap. That class stays open; a leaf of their own near the mean arrival, placed and timed in one
 round with the route it gets, is the next step.
+
+Sixth attempt, in the ECO (runs full-4f and full-4g, on full-4's routed database, commits f890417 and 664a070).
+An STA session of the project's own on sign-off's SS parasitics of full-4e read the cause: the three leaves of
+the six late registers sat 111 to 122 um from their parent ``clkbuf_5_2__f_clk_regs``, at the end of a 127 um
+net on M4 and M5 with 148 ps of slew at their inputs. That buffer and its net took 79 ps and the leaves 46 ps
+more, where a leaf of the same parent 16 um from it clocked its registers 36 ps earlier. Full-4f put a BUFx12
+midway on that net for the loads over 40 um from its driver. The first round's session, which times new nets
+unannotated, read the six within 35 ps of the mean; once routed they were 30 ps later instead, 72 ps after the
+mean in the second round's session: the parent to the repeater took 46 ps and the repeater to the leaves 54,
+against 79 for the whole net, since each BUFx12 level here costs 32 to 37 ps at SS, more than the wire it saves.
+Full-4f was stopped there. Full-4g moves those leaves a level up instead: they leave their parent's net, and a
+BUFx12 placed beside ``clkbuf_3_0_0_clk_regs``, the driver of their grandparent's input net, which stands 85 um
+above them and whose loads are clocked 32 ps before the parent's input, drives them from that net
+(``flow/eco.tcl``; ``flow/eco_apply.tcl`` replays the move and routes both nets again). Once routed, the
+leaves' inputs read 331 ps with 70 ps of slew and the six registers 377 to 379 ps, 7 ps before the mean of
+386 ps (the second round's session). Sign-off read every port register within 40.2 ps of the mean at SS (30.2 at
+TT, 23.6 at FF); the worst is now an early one, ``u_datapath.u_align.l_plain[71]``, and the class is closed. The
+48 other registers on those leaves (and one tree dummy load) moved with them. The first round's session read them 47 ps before the mean
+with the new net unannotated and added 40 hold delay buffers (full-4e's first round 6); the second round, on the
+routed result, read hold −9.3 ps and setup −3.6 ps before its edits and added 28 hold buffers and 16 swaps.
+Scan input ``scan_in[12]``, whose first flip-flop is on one of those leaves, lost 56 ps of flat setup slack (71.6
+to 15.6 ps at SS, ``make model-timing``).
+
+Full-4g's own sign-off (``make signoff``) failed on hold, besides its stale pending row and its views not yet
+committed: −0.313 ps at FF on ``u_load_in.out_data[36]`` SI, where the second
+round's session had read +0.02 ps before its edits were routed. Stage ``eco3`` (``flow/eco_hold.tcl``, run
+full-4h) extracts the routed result, reads that endpoint at −0.31 ps as sign-off did, and gives the driver of each
+endpoint under 2 ps a slower threshold where 25 ps of setup remain: 7 cells (six flip-flops from L to R and one
+OA21x2 from SL to R), applied without routing. Its session read hold +0.13 ps after the swaps, with 14 endpoints
+still under 2 ps that had no such driver; sign-off read +0.126 ps at FF, and SIGNOFF PASS.
 
 Route ECO
 ~~~~~~~~~

@@ -279,5 +279,35 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - 0 beyond a stock block's classes
      - 71,151 cells, 9,743.7 um² (5.65% SLVT)
      - :doc:`closure`, :doc:`signoff`, :doc:`release-1.1`
+   * - full-4f, first ECO round with a BUFx12 repeater midway on the long clock net above the late port registers' leaves, on a copy of full-4's build
+     - f890417 (stages through routing as full-4)
+     - second ECO round's session (stopped there)
+     - −7.78
+     - −21.2
+     - −9.28 (the session's corners)
+     - 0 router violations (first round)
+     - not run
+     - port registers 72 ps after the mean in the session (full-4e 54)
+     - :doc:`closure`
+   * - full-4g, ECO rounds with a branch of their own for the late port registers' leaves (first round 75 swaps, 1 branch, 8 clock, 40 hold and 2 slew buffers; second 16 swaps, 28 hold buffers)
+     - 664a070 (stages through routing as full-4)
+     - sign-off by ``make signoff`` (SIGNOFF FAIL)
+     - +7.2
+     - 0
+     - −0.313 (FF, 1 endpoint)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - port registers within 40.2 ps of the mean at SS, 0 over
+     - :doc:`closure`
+   * - full-4h, full-4g with the hold margin stage ``eco3`` (7 threshold swaps, no routing), signed off in both modes
+     - 8f9ef11 (ECO rounds at 664a070)
+     - sign-off (SIGNOFF PASS)
+     - +7.2
+     - 0
+     - +0.13 (FF)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - 71,193 cells, 9,746.9 um² (5.51% SLVT)
+     - :doc:`closure`, :doc:`signoff`, :doc:`release-1.2`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.

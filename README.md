@@ -22,46 +22,45 @@ quarter of 120.528 x 118.800 um notched out (die area 42,956.2 um2, L-shaped cor
 The specification's limits now hold that outline (`die_area_um2` at most 57,275), and `flow/floorplan.py` takes it
 as fixed.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the whole `make signoff` run full-4e, recorded in `runs/release-1.1.rst` with its commit, the
+Release 1.2 is the whole `make signoff` run full-4h, recorded in `runs/release-1.2.rst` with its commit, the
 verdicts as printed, each stage's run time and peak memory, and the checksums of the hand-off views. Its stages ran
 in a copy of run full-4's build (release 1.0), which began from an empty folder: synthesis and floorplan at d03c96a,
-placement to detailed routing at e3b3556, the first ECO round at 84c8830, and the second round, finish and views at
-fb98777. The first round ran before its recipe copied its database into the second round's folder, so that copy
-was made by hand with the recipe's commands. Every stage input is the same at the release commit, so make finds
-each stage up to date there by its content stamp; a clean checkout runs the same stages in one build, which was
-not run for this release. The
-LEF abstract and the Liberty views at SS, TT and FF are committed in `views/`; the netlist, GDS, SPEF and database
-are build outputs. **The block is not signed off**: sign-off ends SIGNOFF OPEN, with one clock item open (below), so
-`signoff run --release` was not run. Release 1.0 (run full-4, `runs/release-1.0.rst`) had two clock items open; its
-views are replaced by those of release 1.1.
+placement to detailed routing at e3b3556, the two ECO rounds at 664a070 (run full-4g), and the hold margin stage
+`eco3`, finish and views at 8f9ef11. Every stage input is the same at the release commit, so make finds each stage
+up to date there by its content stamp; a clean checkout runs the same stages in one build, which was not run for
+this release. The LEF abstract and the Liberty views at SS, TT and FF are committed in `views/`; the netlist, GDS,
+SPEF and database are build outputs. **Sign-off ends SIGNOFF PASS** for `bru` in func and shift at SS, TT and FF,
+with `signoff/pending` empty (`signoff run --record`, `runs/signoff.rst`). `signoff run --release` was not run.
+Releases 1.0 (run full-4) and 1.1 (run full-4e) ended SIGNOFF OPEN on clock items; their views are replaced by
+those of release 1.2.
 
 <img src="runs/final_routing.png" width="480" alt="Routed layout of bru, metal by layer over the L outline">
 <img src="runs/final_layout.png" width="320" alt="Placed cells of bru on the L outline">
 
 ## Targets and results
 
-Figures come from the release run full-4e (`runs/signoff.rst`, `runs/closure.rst`), with sign-off's own
+Figures come from the release run full-4h (`runs/signoff.rst`, `runs/closure.rst`), with sign-off's own
 extraction, at SS (0.63 V, 100 C) in func mode unless marked.
 
-| Target | Specification | Measured (full-4e) |
+| Target | Specification | Measured (full-4h) |
 |---|---|---|
-| Compute clock | 869.5 ps at SS, 5% OCV, 26 ps setup uncertainty | setup WNS +0.9 ps at SS, +98.2 ps at TT, +129.3 ps at FF; shift +612 ps at SS (full-4: +12.2 ps at SS) |
-| Hold | 8 ps uncertainty, also at FF | +0.17 ps at FF, +6.0 ps at SS, +11.2 ps at TT, in func and shift |
-| Port budgets | 350 ps key-product, 480 ps front-end, 2.0 ns register port | worst flat slack at SS 29.5 ps (key-product inputs), 29.2 ps (front-end inputs), 1,690 ps (register port); hold at FF 10.2, 8.0 and 14.5 ps (`make model-timing`) |
+| Compute clock | 869.5 ps at SS, 5% OCV, 26 ps setup uncertainty | setup WNS +7.2 ps at SS, +108.1 ps at TT, +148.8 ps at FF; shift +612 ps at SS (full-4e: +0.9 ps at SS) |
+| Hold | 8 ps uncertainty, also at FF | +0.13 ps at FF, +4.0 ps at SS, +9.8 ps at TT, in func and shift |
+| Port budgets | 350 ps key-product, 480 ps front-end, 2.0 ns register port | worst flat slack at SS 27.8 ps (key-product inputs), 24.1 ps (front-end inputs), 1,690 ps (register port); hold at FF 10.1, 7.8 and 14.5 ps (`make model-timing`) |
 | Throughput | each slot completes a step within 1,300 cycles at 16 lanes | step_cycles 1,182 (bench workload run, also on the synthesized and final netlists) |
 | Latency, read address to digits | at most 9 cycles | 8 by design, asserted in the RTL on every uncontended beat; all 2,048 amounts walked by `model/schedule.py` |
 | Lanes | 12 to 16 | 16 |
-| Cells | about 50,000 placed (estimate) | 56,869 at synthesis (52,099 logic cells); 71,151 placed after the two ECO rounds, 9,744 um2 |
+| Cells | about 50,000 placed (estimate) | 56,869 at synthesis (52,099 logic cells); 71,193 placed after the ECO stages, 9,747 um2 |
 | Starting utilization | 46% | 45.9% of the L-shaped core |
-| SLVT share | at most 32% of cells | 5.65% (4,017 of 71,151) |
+| SLVT share | at most 32% of cells | 5.51% (3,925 of 71,193) |
 | Global-route overflow | zero, also over the rotator and crossbar | 0 on every layer, and 0 over the rotator and crossbar (`runs/congestion_rotator.png`) |
-| Worst slack of each rotator stage | kept from the final run | X +19.0, L +34.2, R +13.7, D +24.3, O +32.5 ps |
-| Static IR drop | within 3% per rail, each macro at 5 mW | VDD 1.98% (13.9 mV), VSS 1.48% (10.3 mV), fed at the block's M9 pins; 98.9 mW on the sustained workload, 66.3 mW of it in the macros |
+| Worst slack of each rotator stage | kept from the final run | X +19.0, L +34.3, R +13.7, D +23.9, O +32.5 ps |
+| Static IR drop | within 3% per rail, each macro at 5 mW | VDD 1.98% (13.9 mV), VSS 1.48% (10.3 mV), fed at the block's M9 pins; 98.8 mW on the sustained workload, 66.3 mW of it in the macros |
 | Clock-pin slew | at most 60 ps at TT | 52.9 ps at worst, 0 of 11,876 pins over (75.3 ps on 17 pins in full-4) |
-| Port register clock arrival | within 5% of the period (43.5 ps) of the mean | 56.6 ps at SS, 53.2 ps at TT, 51.8 ps at FF, on 6 of 1,920 registers (open; 46.0 ps at SS alone in full-4) |
-| Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7 (658 mm of wire, 712,761 vias, no router violation); M8 and M9 carry the supply mesh only |
+| Port register clock arrival | within 5% of the period (43.5 ps) of the mean | 40.2 ps at SS, 30.2 ps at TT, 23.6 ps at FF, worst an early register, 0 of 1,920 over (full-4e: 56.6 ps at SS on 6 late registers) |
+| Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7 (658 mm of wire, 712,974 vias, no router violation); M8 and M9 carry the supply mesh only |
 | DRC, LVS | sign-off | DRC: no violation beyond the classes a stock block has (the deck on 120 of 600 windows); LVS: passes (the kit has no deck: the GDS is traced to the cells' pins; the macros are LEF black boxes) |
 
 Paths through the macros rest on their typical-only timing view, derated by 10%, and the macro power on the
@@ -74,30 +73,30 @@ of the slot scheduler, the full RTL (frozen), the top-level bench (twelve runs, 
 and on the synthesized and final netlists), coverage (99.6% of lines, 99.0% of branches, in CI), the four-state
 check, constraints by mode, the floorplan, scan (16 chains of 742 or 743, each with an input buffer, shift
 simulation passing on the final netlist), the clock tree, routing with zero global-route overflow, the ECO stage
-in two rounds (threshold swaps, clock buffers at slow clock pins, useful-skew delay buffers, and routed hold and
-slew buffers; the second round times the first one's routed result), fill, GDS, the LEF abstract with the L
-outline, Liberty views at SS, TT and FF checked against flat timing (`make model-timing`, with the differences
-listed and explained in `tests/model_timing/accepted.txt` and `doc/integration.rst`), and in sign-off: setup and
-hold in both modes at SS, TT and FF, slew and capacitance, the clock-pin slew at TT, port buffers, DRC, LVS, IR
-drop, power, equivalence, crossings and the rebuilt views. How each class of full-2's misses was closed is in
-`runs/closure.rst`.
+in two rounds (threshold swaps, clock buffers at slow clock pins, a clock branch of their own for the leaves of late
+port registers, useful-skew delay buffers, and routed hold and slew buffers; the second round times the first one's
+routed result) and a third stage of hold-margin threshold swaps on the routed result, fill, GDS, the LEF abstract
+with the L outline, Liberty views at SS, TT and FF checked against flat timing (`make model-timing`, with the
+differences listed and explained in `tests/model_timing/accepted.txt` and `doc/integration.rst`), and in sign-off,
+every check: setup and hold in both modes at SS, TT and FF, slew and capacitance, the clock-pin slew at TT, port
+register clock arrival, port buffers, DRC, LVS, IR drop, power, equivalence, crossings and the rebuilt views. How
+each class of full-2's misses was closed is in `runs/closure.rst`.
 
-Open: the first item below is in `signoff/pending` with its figure and cause; the others pass sign-off and are
-listed as weaknesses.
+Open: nothing is in `signoff/pending`. These weaknesses pass sign-off and are listed:
 
-- Port register clock arrival: 56.6 ps from the mean at SS, 53.2 at TT and 51.8 at FF, against 43.5, on the 6
-  registers behind three leaf buffers of the ungated branch, which the tree's latency balancing clocks behind two
-  root delay buffers. Full-4 had 46.0 ps at SS alone. The ECO's first round gave those leaves the SL threshold,
-  but also rerouted the net above them when it buffered another sink of that net for slew, and the new route
-  reaches them 17 ps later. Five attempts are in `runs/closure.rst`; a leaf of their own near the mean arrival is
-  the next step.
-- Setup at SS and hold at FF are met by +0.9 ps and +0.17 ps, far below the 30 ps and 15 ps margins that the flow
-  repairs to before routing, so a change anywhere in the flow may tip them.
+- Setup at SS and hold at FF are met by +7.2 ps and +0.13 ps, far below the 30 ps and 15 ps margins that the flow
+  repairs to before routing, so a change anywhere in the flow may tip them. Each ECO round times its edits before
+  routing them; the hold margin stage (`eco3`) works on the routed result, and after its swaps 14 endpoints stay
+  under 2 ps of hold at FF in its own session, whose drivers had no slower threshold with 25 ps of setup to spare.
+- Port register clock arrival passes by 3.3 ps at SS (40.2 against 43.5 ps), on an early register,
+  `u_datapath.u_align.l_plain[71]`. The six late registers of full-4e now sit 7 ps before the mean (the second ECO
+  round's session of the first round's routed result), on a branch that the ECO built for their three leaves.
 - Two mutants survive in some draws (the read register's gate enable and the stage X data gate's advance term held
   at 1). Neither changes any port, and the bench cannot reach inside the block, so neither has a test; the release
   run caught 29 of 30.
 - The hold buffers did not halve: 9,831 in full-4 (the tree and routing of the release) against 7,669 in full-2,
-  about 2,900 of them for the 15 ps hold margin that the routed hold gap asked for (`runs/closure.rst`).
+  about 2,900 of them for the 15 ps hold margin that the routed hold gap asked for, and 68 more in full-4h's two
+  ECO rounds (`runs/closure.rst`).
 
 ## Tools
 
@@ -114,12 +113,12 @@ starts with `tool:` says so; there is none at present.
 | `make ci` | the test command: unit benches, model tests, four-state check, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, the early sign-off, the floorplan check and the scan shift simulation |
 | `make bench` | `signoff run signoff/bru.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, placement and scan stitching into `build/flow` (each stage is redone only when its inputs change) |
-| `make signoff` | the whole flow to GDS (clock tree, global and detailed route, two ECO rounds, fill, GDS, LEF and Liberty views), the project's own checks on the final database, then `signoff run` (about three and a half hours on 8 threads; a detailed route needs up to 30 GB) |
-| `make eco`, `make eco2`, `make views` | the timing ECO on the routed database in two rounds, each of which swaps threshold voltages and adds clock buffers at slow clock pins, useful-skew delay buffers and hold and slew buffers, which `flow/eco_apply.tcl` places and routes in an incremental global route (the second round, `eco2`, works on the first one's routed result); and the Liberty views at SS, TT and FF (`bru_slow.lib`, `bru_typ.lib`, `bru_fast.lib`; `FLOW_START=eco`, `eco2` or `views` resumes there) |
+| `make signoff` | the whole flow to GDS (clock tree, global and detailed route, two ECO rounds and the hold margin stage, fill, GDS, LEF and Liberty views), the project's own checks on the final database, then `signoff run` (about three and a half hours on 8 threads; a detailed route needs up to 30 GB) |
+| `make eco`, `make eco2`, `make eco3`, `make views` | the timing ECO on the routed database in two rounds, each of which swaps threshold voltages and adds clock buffers at slow clock pins, a branch for the leaves of late port registers, useful-skew delay buffers and hold and slew buffers, which `flow/eco_apply.tcl` places and routes in an incremental global route (the second round, `eco2`, works on the first one's routed result); the hold margin stage `eco3` (`flow/eco_hold.tcl`: threshold swaps at endpoints under 2 ps of hold, applied without routing); and the Liberty views at SS, TT and FF (`bru_slow.lib`, `bru_typ.lib`, `bru_fast.lib`; `FLOW_START=eco`, `eco2`, `eco3` or `views` resumes there) |
 | `bash tests/scan/run.sh DATABASE` | the scan shift simulation through every chain of a stitched database or netlist |
 | `make model-timing` | the Liberty views against flat timing of the routed netlist at SS and FF, by port group (`MODEL_TIMING_RESULTS` names another results folder) |
 | `make correlation`, `make clock_report` | the estimate of each stage against sign-off's extraction on the worst endpoints, and the clock tree's insertion, skew by gate branch, local skew and hold buffers (`flow/flow.mk` names the variables) |
-| `make release-record` | `runs/release-1.1.rst` (`RELEASE` names another) from the last `make signoff`: verdict, stage times and memory, checksums |
+| `make release-record` | `runs/release-1.2.rst` (`RELEASE` names another) from the last `make signoff`: verdict, stage times and memory, checksums |
 | `make model` | the Murphi models, outside CI (about four minutes) |
 
 The test command is `make ci`.
