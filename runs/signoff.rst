@@ -12,6 +12,10 @@ stages through routing ran at e3b3556 (run full-4), the two ECO rounds at 664a07
 
 Verdict: ``SIGNOFF PASS bru: 29 passed; not applicable: frozen, antenna, levels, faults, record``. ``signoff/pending`` is empty.
 
+``signoff run signoff/bru.toml --release -j 4 --out build/signoff/release`` on the same build, in a checkout of
+bfaa4be, ended ``SIGNOFF PASS bru: 30 passed; not applicable: frozen, antenna, levels,
+faults``, its record check comparing this run's figures with ``runs/signoff.csv``.
+
 Summary, as printed (check, items, seconds into the run)::
 
     PASS  lock         2 of 2 items passed, 0 s

@@ -32,7 +32,9 @@ placement to detailed routing at e3b3556, the two ECO rounds at 664a070 (run ful
 up to date there by its content stamp; a clean checkout runs the same stages in one build, which was not run for
 this release. The LEF abstract and the Liberty views at SS, TT and FF are committed in `views/`; the netlist, GDS,
 SPEF and database are build outputs. **Sign-off ends SIGNOFF PASS** for `bru` in func and shift at SS, TT and FF,
-with `signoff/pending` empty (`signoff run --record`, `runs/signoff.rst`). `signoff run --release` was not run.
+with `signoff/pending` empty (`signoff run --record`, `runs/signoff.rst`), and `signoff run --release` on the same
+build, in a checkout of bfaa4be, ends `SIGNOFF PASS bru: 30 passed` (its record check compares
+the figures with `runs/signoff.csv`).
 Releases 1.0 (run full-4) and 1.1 (run full-4e) ended SIGNOFF OPEN on clock items; their views are replaced by
 those of release 1.2.
 
