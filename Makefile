@@ -73,7 +73,7 @@ signoff: finish
 	exit $$status
 
 # Release record of the last whole sign-off, with the committed views' checksums
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 
 release-record:
 	python3 flow/release_record.py --release $(RELEASE) --build build --signoff-log build/signoff_bru.log \

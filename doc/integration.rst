@@ -4,8 +4,8 @@ Gianfarrow-BRU integration notes
 The block ``bru`` is the blind-rotation engine of the accelerator, hardened as one flat ASAP7 block with an
 L-shaped outline. The top level places 32 of them, each beside its key-product partition, with the neighbour's
 twiddle store in the block's notch. What the ports do is specified in :doc:`interface`, and the floorplan and
-clocking are derived in :doc:`specification`. Every measured figure below comes from the release run (release 1.2,
-run full-4h), whose record gives its commit.
+clocking are derived in :doc:`specification`. Every measured figure below comes from the release run (release 1.3,
+run full-6), whose record gives its commit.
 
 Hand-off views
 --------------
@@ -125,8 +125,8 @@ Liberty views needs nothing more, because their arcs already contain it.
 =======  ===========================  ===========================  ===========================
 Clock    SS (the release run)         TT (the release run)         FF (the release run)
 =======  ===========================  ===========================  ===========================
-clk      356.9 ps                     268.1 ps                     218.1 ps
-cfg_clk  96.8 ps                      72.8 ps                      59.5 ps
+clk      359.2 ps                     269.7 ps                     219.5 ps
+cfg_clk  96.7 ps                      72.7 ps                      59.4 ps
 =======  ===========================  ===========================  ===========================
 
 Every timed port is registered at the boundary. A budget is the part of the cycle that belongs to the top, counted
@@ -137,9 +137,9 @@ its own hold. Setup is timed at SS and hold at FF. rst_n and cfg_rst_n are async
 =================  =======================  =======  ======  ==========================  ==========================
 Interface          Ports                    Clock    Budget  Worst setup slack, SS       Worst hold slack, FF
 =================  =======================  =======  ======  ==========================  ==========================
-Key-product        dig\_\*, prd\_\*         clk      350 ps  +27.8 ps                    +10.1 ps
-Front-end streams  rot\_\*, ld\_\*, ul\_\*  clk      480 ps  +24.1 ps                    +7.8 ps
-Register port      reg\_\*                  cfg_clk  2.0 ns  +1,690 ps                   +14.5 ps
+Key-product        dig\_\*, prd\_\*         clk      350 ps  +27.8 ps                    +12.7 ps
+Front-end streams  rot\_\*, ld\_\*, ul\_\*  clk      480 ps  +23.6 ps                    +10.0 ps
+Register port      reg\_\*                  cfg_clk  2.0 ns  +1,688 ps                   +15.0 ps
 =================  =======================  =======  ======  ==========================  ==========================
 
 The slacks are those of the release run, with extracted parasitics and 5% on-chip variation.
@@ -168,6 +168,12 @@ These properties of the views show in the check and have to be covered at the to
   outputs therefore reads optimistic, most of all on the valid and ready outputs.
 - The bound on the reset synchronizer inputs leaves out the clock latency, which a setup arc always holds. The top
   restates the bound on ``rst_n`` and ``cfg_rst_n``, and the reset group is accepted with that reason.
+- Hold inside the block is met at FF by only +0.67 ps in sign-off of the block alone (the release run), and 7
+  endpoints sit under 2 ps. A top that times the block flat, with its own clock driver, boundary parasitics and
+  derates, can read internal hold a few picoseconds worse than the block alone, and such misses would be inside
+  the block. The views cannot show them. Time the block flat at FF at the top, or drive its clock pins as the
+  constraints assume, before relying on the block's own hold figure. This was not measured here, since no top
+  exists in this project.
 
 The figures of the first runs are in ``runs/model_timing.rst``.
 
@@ -270,7 +276,7 @@ macro share is an estimate and not a model of the memory.
 Part                                         Power (the release run)
 ===========================================  =======================
 Eight fakeram_256x128 macros                 66.3 mW
-Standard cells and wires                     32.6 mW
+Standard cells and wires                     32.5 mW
 Clock tree, within the line above            8.0 mW
 Total                                        98.8 mW
 ===========================================  =======================

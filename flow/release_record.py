@@ -36,6 +36,8 @@ def parse_arguments():
     parser.add_argument("--signoff-log", required=True, help="printed output of the signoff run")
     parser.add_argument("--views", required=True, help="folder of the committed hand-off views")
     parser.add_argument("--output", required=True, help="record to write (.rst)")
+    parser.add_argument("--run-commit", default=None,
+                        help="commit at which make signoff built the run, when it differs from the checkout's")
     return parser.parse_args()
 
 
@@ -127,8 +129,13 @@ def main():
 
     # Write the record
     lines = [f"Release {args.release}", "=" * len(f"Release {args.release}"), ""]
-    lines += [f"This record is written by ``flow/release_record.py`` from the run at commit ``{commit}``"
-              + (" (with local changes)." if dirty else "."), ""]
+    if args.run_commit is None:
+        lines += [f"This record is written by ``flow/release_record.py`` from the run at commit ``{commit}``"
+                  + (" (with local changes)." if dirty else "."), ""]
+    else:
+        lines += [f"This record is written by ``flow/release_record.py`` at commit ``{commit}``"
+                  + (" (with local changes)" if dirty else "")
+                  + f", from the run that ``make signoff`` built at commit ``{args.run_commit}``.", ""]
     lines += ["Verdict", "-------", "", "As printed by ``signoff run signoff/bru.toml``::", ""]
     lines += ["    " + line for line in checks] + ["    " + verdict, ""]
     lines += ["Stages", "------", "",
@@ -145,7 +152,8 @@ def main():
     lines += table(["Stage", "Timed steps", "Minutes", "Peak GB", "Untimed steps"], rows) + [""]
     lines += ["Files", "-----", "",
               "Committed views, and the build outputs that stay out of the repository. A rebuild at the same",
-              "commit and thread count gives the same files.", ""]
+              "commit and thread count repeats the stages through the clock tree in content, but from global",
+              "routing on it can differ, and so can these files (``runs/closure.rst``).", ""]
     rows = []
     for path in committed + built:
         size, digest = checksum(path)

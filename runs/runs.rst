@@ -309,5 +309,15 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - 0 beyond a stock block's classes
      - 71,193 cells, 9,746.9 um² (5.51% SLVT)
      - :doc:`closure`, :doc:`signoff`, :doc:`release-1.2`
+   * - full-6, ``make signoff`` from a clean checkout in an empty build folder (ECO rounds: 15 swaps, 1 branch, 6 clock, 45 hold and 1 slew buffer; 18 swaps, 13 hold buffers; ``eco3`` 4 swaps), signed off in both modes once its views were committed
+     - f9cb431
+     - sign-off by ``make signoff`` (SIGNOFF FAIL on the committed views alone), then ``signoff run --record`` (SIGNOFF PASS)
+     - +1.8
+     - 0
+     - +0.67 (FF)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - 70,952 cells, 9,724.5 um² (5.54% SLVT)
+     - :doc:`closure`, :doc:`signoff`, :doc:`release-1.3`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.

@@ -22,47 +22,54 @@ quarter of 120.528 x 118.800 um notched out (die area 42,956.2 um2, L-shaped cor
 The specification's limits now hold that outline (`die_area_um2` at most 57,275), and `flow/floorplan.py` takes it
 as fixed.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the whole `make signoff` run full-4h, recorded in `runs/release-1.2.rst` with its commit, the
-verdicts as printed, each stage's run time and peak memory, and the checksums of the hand-off views. Its stages ran
-in a copy of run full-4's build (release 1.0), which began from an empty folder: synthesis and floorplan at d03c96a,
-placement to detailed routing at e3b3556, the two ECO rounds at 664a070 (run full-4g), and the hold margin stage
-`eco3`, finish and views at 8f9ef11. Every stage input is the same at the release commit, so make finds each stage
-up to date there by its content stamp; a clean checkout runs the same stages in one build, which was not run for
-this release. The LEF abstract and the Liberty views at SS, TT and FF are committed in `views/`; the netlist, GDS,
-SPEF and database are build outputs. **Sign-off ends SIGNOFF PASS** for `bru` in func and shift at SS, TT and FF,
-with `signoff/pending` empty (`signoff run --record`, `runs/signoff.rst`), and `signoff run --release` on the same
-build, in a checkout of bfaa4be, ends `SIGNOFF PASS bru: 30 passed` (its record check compares
-the figures with `runs/signoff.csv`).
-Releases 1.0 (run full-4) and 1.1 (run full-4e) ended SIGNOFF OPEN on clock items; their views are replaced by
-those of release 1.2.
+Release 1.3 is run full-6: one `make signoff` from a clean checkout of f9cb431, in an empty build folder on 8
+threads, recorded in `runs/release-1.3.rst` with its commit, the verdicts as printed, each stage's run time and
+peak memory, and the checksums of the hand-off views. It took 201 minutes. Its own sign-off ended
+`SIGNOFF FAIL bru: 29 passed; failed: rebuilt` and nothing else: the committed views were still release 1.2's,
+and full-6 did not repeat full-4h's routing (below). With full-6's views in place of those,
+`signoff run --record` on the same build ends **SIGNOFF PASS** for `bru` in func and shift at SS, TT and FF,
+with `signoff/pending` empty (`runs/signoff.rst`, `runs/signoff.csv`). The LEF abstract and the Liberty views at
+SS, TT and FF are committed in `views/`; the netlist, GDS, SPEF and database are build outputs.
+
+The rebuild repeats full-4's synthesis, floorplan, placement and clock tree in content (every instance, its
+master, place and connections), but not from global routing on (605,169 vias against 605,772 at global route).
+The one difference found in the tree's database is order: its hold repair created the same buffers in another
+order, so their database ids differ. That this order changes the global route is likely but was not shown.
+Full-6 therefore differs from full-4h after routing (setup at SS +1.8 ps against +7.2). A rebuild from a clean
+checkout can come out slightly different again, and its `rebuilt` check then fails against the committed views;
+this is listed below.
+
+Releases 1.0 (run full-4) and 1.1 (run full-4e) ended SIGNOFF OPEN on clock items; release 1.2 (run full-4h,
+SIGNOFF PASS) was built in a copy of full-4's build rather than from a clean checkout. Their views are replaced
+by those of release 1.3.
 
 <img src="runs/final_routing.png" width="480" alt="Routed layout of bru, metal by layer over the L outline">
 <img src="runs/final_layout.png" width="320" alt="Placed cells of bru on the L outline">
 
 ## Targets and results
 
-Figures come from the release run full-4h (`runs/signoff.rst`, `runs/closure.rst`), with sign-off's own
-extraction, at SS (0.63 V, 100 C) in func mode unless marked.
+Figures come from the release run full-6, the clean-checkout `make signoff` (`runs/signoff.rst`,
+`runs/closure.rst`), with sign-off's own extraction, at SS (0.63 V, 100 C) in func mode unless marked.
 
-| Target | Specification | Measured (full-4h) |
+| Target | Specification | Measured (full-6) |
 |---|---|---|
-| Compute clock | 869.5 ps at SS, 5% OCV, 26 ps setup uncertainty | setup WNS +7.2 ps at SS, +108.1 ps at TT, +148.8 ps at FF; shift +612 ps at SS (full-4e: +0.9 ps at SS) |
-| Hold | 8 ps uncertainty, also at FF | +0.13 ps at FF, +4.0 ps at SS, +9.8 ps at TT, in func and shift |
-| Port budgets | 350 ps key-product, 480 ps front-end, 2.0 ns register port | worst flat slack at SS 27.8 ps (key-product inputs), 24.1 ps (front-end inputs), 1,690 ps (register port); hold at FF 10.1, 7.8 and 14.5 ps (`make model-timing`) |
+| Compute clock | 869.5 ps at SS, 5% OCV, 26 ps setup uncertainty | setup WNS +1.8 ps at SS, +104.3 ps at TT, +146.4 ps at FF; shift +612 ps at SS (full-4h: +7.2 ps at SS) |
+| Hold | 8 ps uncertainty, also at FF | +0.67 ps at FF, +8.8 ps at SS, +9.2 ps at TT, in func and shift |
+| Port budgets | 350 ps key-product, 480 ps front-end, 2.0 ns register port | worst flat slack at SS 27.8 ps (key-product inputs), 23.6 ps (front-end inputs), 1,688 ps (register port); hold at FF 12.7, 10.0 and 15.0 ps (`make model-timing`) |
 | Throughput | each slot completes a step within 1,300 cycles at 16 lanes | step_cycles 1,182 (bench workload run, also on the synthesized and final netlists) |
 | Latency, read address to digits | at most 9 cycles | 8 by design, asserted in the RTL on every uncontended beat; all 2,048 amounts walked by `model/schedule.py` |
 | Lanes | 12 to 16 | 16 |
-| Cells | about 50,000 placed (estimate) | 56,869 at synthesis (52,099 logic cells); 71,193 placed after the ECO stages, 9,747 um2 |
+| Cells | about 50,000 placed (estimate) | 56,869 at synthesis (52,099 logic cells); 70,952 placed after the ECO stages, 9,725 um2 |
 | Starting utilization | 46% | 45.9% of the L-shaped core |
-| SLVT share | at most 32% of cells | 5.51% (3,925 of 71,193) |
+| SLVT share | at most 32% of cells | 5.54% (3,931 of 70,952) |
 | Global-route overflow | zero, also over the rotator and crossbar | 0 on every layer, and 0 over the rotator and crossbar (`runs/congestion_rotator.png`) |
-| Worst slack of each rotator stage | kept from the final run | X +19.0, L +34.3, R +13.7, D +23.9, O +32.5 ps |
+| Worst slack of each rotator stage | kept from the final run | X +13.1, L +19.5, R +19.6, D +25.0, O +32.3 ps |
 | Static IR drop | within 3% per rail, each macro at 5 mW | VDD 1.98% (13.9 mV), VSS 1.48% (10.3 mV), fed at the block's M9 pins; 98.8 mW on the sustained workload, 66.3 mW of it in the macros |
-| Clock-pin slew | at most 60 ps at TT | 52.9 ps at worst, 0 of 11,876 pins over (75.3 ps on 17 pins in full-4) |
-| Port register clock arrival | within 5% of the period (43.5 ps) of the mean | 40.2 ps at SS, 30.2 ps at TT, 23.6 ps at FF, worst an early register, 0 of 1,920 over (full-4e: 56.6 ps at SS on 6 late registers) |
-| Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7 (658 mm of wire, 712,974 vias, no router violation); M8 and M9 carry the supply mesh only |
+| Clock-pin slew | at most 60 ps at TT | 53.2 ps at worst, 0 of 11,876 pins over (75.3 ps on 17 pins in full-4) |
+| Port register clock arrival | within 5% of the period (43.5 ps) of the mean | 38.8 ps at SS (an early register), 29.7 ps at TT, 28.2 ps at FF, 0 of 1,920 over (full-4e: 56.6 ps at SS on 6 late registers) |
+| Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7 (658 mm of wire, 711,575 vias, no router violation); M8 and M9 carry the supply mesh only |
 | DRC, LVS | sign-off | DRC: no violation beyond the classes a stock block has (the deck on 120 of 600 windows); LVS: passes (the kit has no deck: the GDS is traced to the cells' pins; the macros are LEF black boxes) |
 
 Paths through the macros rest on their typical-only timing view, derated by 10%, and the macro power on the
@@ -86,19 +93,29 @@ each class of full-2's misses was closed is in `runs/closure.rst`.
 
 Open: nothing is in `signoff/pending`. These weaknesses pass sign-off and are listed:
 
-- Setup at SS and hold at FF are met by +7.2 ps and +0.13 ps, far below the 30 ps and 15 ps margins that the flow
-  repairs to before routing, so a change anywhere in the flow may tip them. Each ECO round times its edits before
-  routing them; the hold margin stage (`eco3`) works on the routed result, and after its swaps 14 endpoints stay
-  under 2 ps of hold at FF in its own session, whose drivers had no slower threshold with 25 ps of setup to spare.
-- Port register clock arrival passes by 3.3 ps at SS (40.2 against 43.5 ps), on an early register,
-  `u_datapath.u_align.l_plain[71]`. The six late registers of full-4e now sit 7 ps before the mean (the second ECO
-  round's session of the first round's routed result), on a branch that the ECO built for their three leaves.
+- Setup at SS and hold at FF are met by +1.8 ps and +0.67 ps in full-6 (+7.2 and +0.13 ps in full-4h), far below
+  the 30 ps and 15 ps margins that the flow repairs to before routing, so a change anywhere in the flow may tip
+  them. Each ECO round times its edits before routing them; the hold margin stage (`eco3`) works on the routed
+  result, and after its swaps 7 endpoints stay under 2 ps of hold at FF in its own session (14 in full-4h), whose
+  drivers had no slower threshold with 25 ps of setup to spare.
+- A rebuild is exact in content through the clock tree, but not from global routing on (full-6 against full-4h,
+  above), so a clean-checkout `make signoff` can give other routed figures and views than the committed ones, and
+  then fails its `rebuilt` check until its views are committed. With margins this thin, such a rebuild could also
+  miss setup or hold.
+- The worst slew is 318.4 ps at SS against the Liberty limit of 320 ps (`place23143/A`, a repair buffer's input),
+  1.6 ps inside; the flow repairs slew to 80% of the limit before routing, and routing took the rest.
+- Port register clock arrival passes by 4.7 ps at SS (38.8 against 43.5 ps), on an early register,
+  `u_datapath.u_align.l_plain[71]`. The registers that were late in full-4e hang on a branch that the ECO built for
+  their three leaves, and none is over the bound.
 - Two mutants survive in some draws (the read register's gate enable and the stage X data gate's advance term held
   at 1). Neither changes any port, and the bench cannot reach inside the block, so neither has a test; the release
   run caught 29 of 30.
-- The hold buffers did not halve: 9,831 in full-4 (the tree and routing of the release) against 7,669 in full-2,
-  about 2,900 of them for the 15 ps hold margin that the routed hold gap asked for, and 68 more in full-4h's two
-  ECO rounds (`runs/closure.rst`).
+- The hold buffers did not halve: 9,678 in full-6 (9,831 in full-4) against 7,669 in full-2, about 2,900 of them
+  for the 15 ps hold margin that the routed hold gap asked for, and 58 more in full-6's two ECO rounds
+  (`runs/closure.rst`).
+- A comment in `flow/constraints/bru_func.sdc` says that chain 6 holds the cfg_clk flip-flops; the stitching by
+  location decides which chain that is, and the constraint under it covers every scan input. Correcting the
+  comment changes a stage input, so it waits for the next rebuild.
 
 ## Tools
 
@@ -120,7 +137,7 @@ starts with `tool:` says so; there is none at present.
 | `bash tests/scan/run.sh DATABASE` | the scan shift simulation through every chain of a stitched database or netlist |
 | `make model-timing` | the Liberty views against flat timing of the routed netlist at SS and FF, by port group (`MODEL_TIMING_RESULTS` names another results folder) |
 | `make correlation`, `make clock_report` | the estimate of each stage against sign-off's extraction on the worst endpoints, and the clock tree's insertion, skew by gate branch, local skew and hold buffers (`flow/flow.mk` names the variables) |
-| `make release-record` | `runs/release-1.2.rst` (`RELEASE` names another) from the last `make signoff`: verdict, stage times and memory, checksums |
+| `make release-record` | `runs/release-1.3.rst` (`RELEASE` names another) from the last `make signoff`: verdict, stage times and memory, checksums |
 | `make model` | the Murphi models, outside CI (about four minutes) |
 
 The test command is `make ci`.
