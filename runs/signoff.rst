@@ -13,6 +13,10 @@ itself.
 
 Verdict: ``SIGNOFF PASS bru: 29 passed; not applicable: frozen, antenna, levels, faults, record``. ``signoff/pending`` is empty.
 
+``signoff run signoff/bru.toml --release -j 4 --out build/signoff/release`` on the same build, in a checkout of
+10fc9a7, ended ``SIGNOFF PASS bru: 30 passed; not applicable: frozen, antenna, levels, faults``, its record check
+comparing this run's figures with ``runs/signoff.csv`` (18 of 18 items passed).
+
 Summary, as printed (check, items, seconds into the run)::
 
     PASS  lock         2 of 2 items passed, 0 s

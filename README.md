@@ -30,7 +30,9 @@ peak memory, and the checksums of the hand-off views. It took 201 minutes. Its o
 `SIGNOFF FAIL bru: 29 passed; failed: rebuilt` and nothing else: the committed views were still release 1.2's,
 and full-6 did not repeat full-4h's routing (below). With full-6's views in place of those,
 `signoff run --record` on the same build ends **SIGNOFF PASS** for `bru` in func and shift at SS, TT and FF,
-with `signoff/pending` empty (`runs/signoff.rst`, `runs/signoff.csv`). The LEF abstract and the Liberty views at
+with `signoff/pending` empty (`runs/signoff.rst`, `runs/signoff.csv`), and `signoff run --release` on the same
+build, in a checkout of 10fc9a7, ends `SIGNOFF PASS bru: 30 passed` (its record check compares the figures with
+`runs/signoff.csv`). The LEF abstract and the Liberty views at
 SS, TT and FF are committed in `views/`; the netlist, GDS, SPEF and database are build outputs.
 
 The rebuild repeats full-4's synthesis, floorplan, placement and clock tree in content (every instance, its
