@@ -17,6 +17,11 @@ Verdict: ``SIGNOFF PASS bru: 29 passed; not applicable: frozen, antenna, levels,
 10fc9a7, ended ``SIGNOFF PASS bru: 30 passed; not applicable: frozen, antenna, levels, faults``, its record check
 comparing this run's figures with ``runs/signoff.csv`` (18 of 18 items passed).
 
+``make signoff`` at f3ace1b, which holds full-6's views, on the same build found every stage up to date by its
+content stamp, and its own checks (four-state check, scan shift on the final database, ``make model-timing``, the
+floorplan check and the figures) passed; its sign-off, ``signoff run signoff/bru.toml --out build/signoff/bru``,
+ended ``SIGNOFF PASS bru: 30 passed; not applicable: frozen, antenna, levels, faults``.
+
 Summary, as printed (check, items, seconds into the run)::
 
     PASS  lock         2 of 2 items passed, 0 s
