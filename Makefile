@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/bru.toml
 .PHONY: help ci test unit model-test xcheck bench mutants model ci-place scan-shift model-timing signoff release-record
 
 help:
-	@echo "make ci          what CI runs: unit and model tests, bench, coverage and mutants, flow to placement with its checks, scan shift"
+	@echo "make ci          what CI runs: unit and model tests, bench, coverage and mutants, flow to placement with its checks, clock tree, scan shift"
 	@echo "make bench       signoff lock, design and bench"
 	@echo "make model       Murphi models of the slot scheduler (outside CI)"
 	@echo "make place       synthesis, floorplan and placement"
@@ -41,13 +41,13 @@ mutants:
 model:
 	bash model/murphi/run.sh
 
-# Flow through placement with its checks and the early sign-off
+# Flow through placement with its checks and the early sign-off, then the clock tree
 ci-place:
 	bash flow/ci_place.sh
 
-# Scan shift through every chain of the stitched placement
+# Scan shift through every chain, stitched again in clock tree order
 scan-shift:
-	bash tests/scan/run.sh build/flow/results/asap7/bru/base/3_place.odb
+	bash tests/scan/run.sh build/flow/results/asap7/bru/base/4_cts.odb
 
 # Liberty views against flat timing of the routed netlist
 MODEL_TIMING_RESULTS ?= build/flow/results/asap7/bru/base
@@ -78,3 +78,11 @@ RELEASE ?= 1.3
 release-record:
 	python3 flow/release_record.py --release $(RELEASE) --build build --signoff-log build/signoff_bru.log \
 	  --views views --output runs/release-$(RELEASE).rst
+
+# Hand-off constraints against the committed ones on the routed block
+HANDOFF_RESULTS ?= build/flow/results/asap7/bru/base
+
+.PHONY: handoff-sdc
+
+handoff-sdc:
+	bash tests/handoff_sdc/run.sh $(HANDOFF_RESULTS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Placement checks for CI
+# Placement and clock tree checks for CI
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -48,6 +48,13 @@ step "floorplan targets" openroad -python -exit flow/check_floorplan.py "$result
 
 # Run the early sign-off on the placed database
 step "early sign-off" signoff run signoff/bru.toml -j "$threads" --early "$results/3_place.odb" --out build/signoff_early
+
+# Build the clock tree, which stitches the scan chains again in tree order
+step "flow to the clock tree" make --no-print-directory -f flow/flow.mk cts FLOW_BUILD="$build" FLOW_THREADS="$threads"
+if [ ! -f "$results/4_cts.odb" ]; then
+  echo "ci_place: no clock tree database"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -71,12 +71,14 @@ export CTS_CLUSTER_DIAMETER = 30
 
 # Repair margins, in ps
 # The macro inputs need 50 ps of hold, which the Liberty view states, so the flow's own margins only
-# cover the difference between the flow's estimate and sign-off's extraction. That difference was
-# measured on run full-2 (runs/full.rst): setup after detailed routing and extraction came out up to
-# about 30 ps worse than the global route's estimate on the unload and load paths, and 8 hold
-# endpoints repaired to 10 ps at global route ended at -4 ps. The margins carry those gaps.
+# cover the difference between the flow's estimate and sign-off's extraction. Setup after detailed
+# routing and extraction came out up to about 30 ps worse than the global route's estimate on run
+# full-2 (runs/full.rst). For hold, the endpoints that global routing leaves under 20 ps at FF moved
+# by -0.5 ps on average from the global route's estimate to extraction on run full-6, with a standard
+# deviation of 2.8 ps and a 1% point of -10 ps (runs/recovery.rst). 12 ps is that mean plus four
+# standard deviations, and leaves about 40 endpoints under zero to the ECO rounds.
 export SETUP_SLACK_MARGIN = 30
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 12
 # Slew and capacitance are repaired to 80% of the Liberty limits: on full-2, 16 pins ended over the
 # 320 ps limit after detailed routing although the global route's repair had met it.
 export SLEW_MARGIN = 20

@@ -205,14 +205,18 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# Setup: swap the cells of each failing path to SL
+# Setup: swap the cells of each path under the target to SL
 # The resizer is not used here: its threshold swap on this database stopped in the global router's
 # callback (signal 11 in GlobalRouter::addDirtyNet), since its parasitics come from global routes.
+# The swaps aim at 10 ps of setup at SS rather than at zero, because the rounds after this one and
+# the extraction of their routing moved setup by several ps (run full-6 ended at +1.8 ps), and the
+# SLVT share is far under its 32% cap.
+set setup_target 10.0
 proc bru_fix_setup {title} {
   set swaps 0
   for {set round 1} {$round <= 4} {incr round} {
     bru_retime
-    set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set ends [find_timing_paths -path_delay max -slack_max $::setup_target -group_path_count 1000 -endpoint_path_count 1]
     if {[llength $ends] == 0} {
       break
     }
@@ -234,7 +238,7 @@ proc bru_fix_setup {title} {
     foreach cell [dict values $cells] {
       incr done [bru_swap $cell SL]
     }
-    puts "bru: $title round $round, [llength $ends] failing endpoints, $done cells swapped to SL"
+    puts "bru: $title round $round, [llength $ends] endpoints under $::setup_target ps, $done cells swapped to SL"
     incr swaps $done
     if {$done == 0} {
       break

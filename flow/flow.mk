@@ -29,8 +29,18 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha256 $(FLOW_DIR)/floorplan.py $(F
   $(FLOW_DIR)/macro_placement.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl \
   $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha256 $(FLOW_DIR)/pre_resize.tcl $(FLOW_DIR)/post_resize.tcl \
-  $(FLOW_DIR)/post_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.py \
-  $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
+  $(FLOW_DIR)/post_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.py $(FLOW_DIR)/scan_procs.tcl \
+  $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk $(FLOW_CANONICAL_INPUTS)
+
+# Put a repaired database into name order
+# A repair frees the cells and nets that it tries and takes back, and the database gives their ids to
+# later objects in the order in which they were freed, which follows heap addresses. Two builds of one
+# commit then hold the same design under other ids, and the steps after, which walk the database by id,
+# part from there (runs/recovery.rst). flow/canonical.tcl rewrites the database through DEF in name
+# order and compares the two object by object.
+FLOW_CANONICAL_INPUTS = $(FLOW_DIR)/canonical.tcl $(FLOW_DIR)/canonical.py
+CANONICAL = $(call TIMED,$(basename $(1))_canonical) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/canonical.tcl \
+  BRU_CANONICAL_DB=$(1) RUN_LOG_NAME_STEM=$(basename $(1))_canonical
 
 .PHONY: synth floorplan place images
 
@@ -47,7 +57,11 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) place $(FLOW_RESULTS)/3_place.odb $(FLOW_PLACE_INPUTS) -- \
-	  $(ORFS) do-place
+	  sh -c '$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  && $(call CANONICAL,3_4_place_resized.odb) \
+	  && $(ORFS) do-3_5_place_dp \
+	  && $(call CANONICAL,3_5_place_dp.odb) \
+	  && $(ORFS) do-3_place do-3_place.sdc'
 
 images: place
 	xvfb-run -a -s "-screen 0 1400x1400x24" $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/images.tcl OR_ARGS=-gui \
@@ -69,9 +83,10 @@ FLOW_FINISH_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,7)),,eco3)
 FLOW_VIEWS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,8)),,finish)
 
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha256 $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
-  $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
+  $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/scan_tree_order.py $(FLOW_DIR)/scan_procs.tcl \
+  $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk $(FLOW_CANONICAL_INPUTS)
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha256 $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/post_global_route.tcl \
-  $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/config.mk
+  $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/config.mk $(FLOW_CANONICAL_INPUTS)
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route.sha256 $(FLOW_DIR)/config.mk
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/eco_retry.sh \
   $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
@@ -90,11 +105,11 @@ FLOW_VIEWS_INPUTS = $(FLOW_STAMPS)/finish.sha256 $(FLOW_DIR)/timing_model.tcl $(
 
 cts: $(FLOW_CTS_AFTER)
 	$(STAGE) cts $(FLOW_RESULTS)/4_cts.odb $(FLOW_CTS_INPUTS) -- \
-	  $(ORFS) do-cts
+	  sh -c '$(ORFS) do-4_1_cts && $(call CANONICAL,4_1_cts.odb) && $(ORFS) do-4_cts'
 
 global_route: $(FLOW_GRT_AFTER)
 	$(STAGE) global_route $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_GRT_INPUTS) -- \
-	  $(ORFS) do-5_1_grt
+	  sh -c '$(ORFS) do-5_1_grt && $(call CANONICAL,5_1_grt.odb)'
 
 route: $(FLOW_ROUTE_AFTER)
 	$(STAGE) route $(FLOW_RESULTS)/5_route.odb $(FLOW_ROUTE_INPUTS) -- \
@@ -261,3 +276,11 @@ clock_report:
 	    BRU_CLOCK_RESULTS=$(CLOCK_RESULTS) BRU_CLOCK_DIR=$(CLOCK_DIR) \
 	    RUN_LOG_NAME_STEM=clocks_$(CLOCK_STAGE)_$$corner || exit 1; \
 	done
+
+# Standard cells of the final database coloured by unit
+# BRU_RUN names the run that built the database, and the picture's title shows it.
+.PHONY: unit_images
+
+unit_images:
+	xvfb-run -a -s "-screen 0 1400x1400x24" $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/images_units.tcl OR_ARGS=-gui \
+	  BRU_RUN="$(BRU_RUN)" RUN_LOG_NAME_STEM=6_final_units

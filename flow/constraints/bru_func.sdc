@@ -93,11 +93,12 @@ set_max_delay 869.5 -ignore_clock_latency -from $to_configuration -to [get_clock
 set_false_path -hold -from $to_configuration -to [get_clocks cfg_clk]
 
 # Scan paths between the clocks
-# Chain 6 starts with the cfg_clk flip-flops on scan_in[6], which has a clk budget, and passes to clk
-# through a lock-up latch on cfg_clk. scan_en is 0 here, so these paths carry no function, but the scan
-# flop's SI arc is still timed. They cross between the asynchronous clocks. The scan input keeps the
-# register port's 2 ns bound, because it counts its 480 ps input delay and the wire from the south edge
-# to the cfg_clk flip-flops; the latch gets the bound of the other crossings.
+# One chain starts with the cfg_clk flip-flops and passes to clk through a lock-up latch on cfg_clk.
+# The stitching decides which scan input heads that chain, so the bound below is set from every scan
+# input, and each of them has a clk budget. scan_en is 0 here, so these paths carry no function, but
+# the scan flop's SI arc is still timed. They cross between the asynchronous clocks. The scan input
+# keeps the register port's 2 ns bound, because it counts its 480 ps input delay and the wire from the
+# south edge to the cfg_clk flip-flops. The latch gets the bound of the other crossings.
 set scan_heads [get_ports {scan_in[*]}]
 set_max_delay 2000 -ignore_clock_latency -from $scan_heads -to [get_clocks cfg_clk]
 set_false_path -hold -from $scan_heads -to [get_clocks cfg_clk]
