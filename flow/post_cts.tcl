@@ -88,8 +88,16 @@ report_clock_skew
 report_wns
 report_tns
 
-# Repair setup and hold on the tree, then legalize
-repair_timing_helper
+# Repair setup on the tree, then hold with the kit's delay cells, then legalize
+# The platform bars every xp cell, the HB delay cells among them. They are freed for the hold repair
+# alone, which then takes HB4xp67 (34 ps at FF for 0.10 um2, against 13 ps for 0.073 um2 of BUFx2):
+# on full-6's placement, 2,635 cells in place of 5,048 BUFx2. Setup and slew repairs keep them barred,
+# since a placement repair that could use them made HB cells fanout buffers (run full-4, 390 ps slew).
+repair_timing_helper -setup
+set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
