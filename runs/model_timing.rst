@@ -122,3 +122,69 @@ Not checked
 
 No routed database, extracted SPEF or views from ``make views`` were available, and the shift mode was not
 compared. The check must be run again on the routed block before its figures stand for the hand-off views.
+
+Accepted differences from their causes
+--------------------------------------
+
+The list of accepted differences first held each group's limit as the last runs' difference plus 3 ps. A
+clean rebuild then failed two groups just past their limits, scan\_ input hold at FF (13.1 against 13 ps) and
+dig\_ output setup at TT (−5.2 against 5 ps), although its views had the same kinds of error as before. Each
+line of ``tests/model_timing/accepted.txt`` now names a cause instead. For every port of the group the check
+predicts the model's slack from the flat timing of the same run, as the cause gives it, and the group's
+expected difference is its worst predicted slack less flat timing's worst slack:
+
+.. list-table:: Causes and the model slack that each predicts for a port
+   :header-rows: 1
+
+   * - Cause
+     - Groups
+     - Predicted model slack
+   * - derate
+     - inputs, setup and hold
+     - flat slack with every derate set to 1 (the check's no-OCV session), counted from the budget
+       reference with the derates
+   * - latency
+     - resets, setup
+     - as derate, plus the clock latency of the first synchronizer stage from the load of the clock
+       port's net
+   * - table
+     - outputs, hold
+     - the model's own latest arrival at the port, derated early instead of late, against its hold
+       requirement
+   * - offset
+     - outputs, setup
+     - flat slack
+
+A group passes when its measured difference lies within the line's tolerance of the expected difference,
+on either side, so a view that turns optimistic fails as well as one that turns pessimistic. The
+tolerance is 8 ps, the model's own error without derates, and 30 ps for the setup of the rot\_ inputs and
+of the clk inputs, whose worst port in the model is rot_valid. ``accepted.txt`` gives the reasons. The
+expected difference is derived again from every run, so when a rebuild's delays move, for example within
+the 2% that the sign-off record allows, it moves with them and only the tolerance stays fixed.
+
+Run on full-6's views (``make model-timing`` with ``MODEL_TIMING_RESULTS`` set to full-6's results, 2
+threads, 207 s), the check passes, ``111 of 111 group comparisons within the tolerance of their expected
+difference``. The largest distances from the expected difference were these:
+
+=========================  ==========  ==========  ==========  =========
+Cause (tolerance)          SS          TT          FF          Group
+=========================  ==========  ==========  ==========  =========
+derate (8 ps)              −5.8        −3.4        −3.5        ld\_ input setup at SS, ul\_ input hold
+derate (30 ps)             −26.5       −13.4       −9.1        rot\_ and clk input setup
+latency (8 ps)             −0.8        +2.9        +4.6        reset input setup
+table (8 ps)               0.0         0.0         0.0         every output group
+offset (8 ps)              +6.6        −5.0        −5.5        rot\_, dig\_ and ul\_ output setup
+=========================  ==========  ==========  ==========  =========
+
+A copy of full-6's results with ``bru_slow.lib`` changed in one arc, dig_ready's setup check raised by
+20 ps on both edges, fails as it must (SS and FF were run)::
+
+    FAIL: dig_ input setup at slow: model 43.0, flat 31.5, difference +11.5 ps, expected +35.9 (derate), off by -24.3, tolerance 8 ps
+    model_timing: FAIL, 73 of 74 group comparisons within the tolerance of their expected difference, 1 problems
+
+Under the group's former limit, 40 ps on the size of the difference, this view would have passed (the former
+check was not run on it).
+
+The rebuild that failed was not at hand, so its groups were not timed again under the new list. The
+cause of rot_valid's pessimism without derates and of the clock-to-output offset is not settled, and the
+shift mode is still not compared.

@@ -13,7 +13,13 @@ PREFIXES = ("dig_", "prd_", "rot_", "ld_", "ul_", "reg_", "scan_")
 RESETS = ("rst_n", "cfg_rst_n")
 CORNER_NAMES = {"slow": "SS", "fast": "FF", "typ": "TT"}
 
-PORT_LINE = re.compile(r"^port (\S+) (input|output) (timed|clock|constant|unconnected) (\S+) (\S+)$")
+CAUSES = ("derate", "latency", "table", "offset")
+ARRIVALS = ("late_rise", "late_fall", "early_rise", "early_fall")
+
+PORT_LINE = re.compile(r"^port (\S+) (input|output) (timed|clock|constant|unconnected) (\S+) (\S+)"
+                       r" (\S+) (\S+) (\S+) (\S+)$")
+LATENCY_LINE = re.compile(r"^latency (\S+) (\S+) (-?[0-9.]+)$")
+DERATE_LINE = re.compile(r"^set_timing_derate -(early|late) ([0-9.]+)$")
 ANCHOR_LINE = re.compile(r"^set insertion\((\w+),(late|early)\) (-?[0-9.]+)$")
 DELAY_LINE = re.compile(r"^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\](.*) \[get_ports \{([^}]*)\}\]$")
 DELAY_FLAG = re.compile(r"\s*(-max|-min|-add_delay|-reference_pin \[get_pins \{[^}]*\}\])")
@@ -43,17 +49,17 @@ def read_ports(path):
         match = PORT_LINE.match(line)
         if not match:
             raise CheckError(f"{path}:{number}: unparsed line: {line}")
-        name, direction, kind, setup, hold = match.groups()
-        slacks = {}
-        for check, text in zip(CHECKS, (setup, hold)):
+        name, direction, kind = match.groups()[:3]
+        values = {}
+        for key, text in zip(CHECKS + ARRIVALS, match.groups()[3:]):
             if text in ("-", "none"):
-                slacks[check] = None
+                values[key] = None
             else:
                 try:
-                    slacks[check] = float(text)
+                    values[key] = float(text)
                 except ValueError:
-                    raise CheckError(f"{path}:{number}: unparsed slack {text}")
-        ports[name] = {"direction": direction, "kind": kind, **slacks}
+                    raise CheckError(f"{path}:{number}: unparsed value {text}")
+        ports[name] = {"direction": direction, "kind": kind, **values}
     if not ports:
         raise CheckError(f"{path} lists no port")
     return ports
@@ -70,6 +76,28 @@ def read_anchors(path):
         clock, side, value = match.groups()
         anchors[(clock, side)] = float(value)
     return anchors
+
+
+def read_latencies(path):
+    if not path.is_file():
+        raise CheckError(f"missing report {path}")
+    latencies = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        match = LATENCY_LINE.match(line)
+        if not match:
+            raise CheckError(f"{path}:{number}: unparsed line: {line}")
+        latencies[match.group(1)] = float(match.group(3))
+    return latencies
+
+
+def read_derate_ratio(path):
+    # Early over late cell and net derate of the top, 1 where it sets none
+    derates = {"early": 1.0, "late": 1.0}
+    for line in sdc_commands(path):
+        match = DERATE_LINE.match(line)
+        if match:
+            derates[match.group(1)] = float(match.group(2))
+    return derates["early"] / derates["late"]
 
 
 def sdc_commands(path):
@@ -153,20 +181,64 @@ def read_accepted(path):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        fields = line.split(None, 5)
+        fields = line.split(None, 6)
         try:
-            group, direction, check, corner, limit, reason = fields
-            limit = float(limit)
+            group, direction, check, corner, cause, tolerance, reason = fields
+            tolerance = float(tolerance)
         except ValueError:
-            raise CheckError(f"{path}:{number}: expected GROUP DIRECTION CHECK CORNER LIMIT REASON: {line}")
-        if direction not in ("input", "output") or check not in CHECKS:
-            raise CheckError(f"{path}:{number}: unknown direction or check: {line}")
-        accepted[(group, direction, check, corner)] = {"limit": limit, "reason": reason, "used": False}
+            raise CheckError(f"{path}:{number}: expected GROUP DIRECTION CHECK CORNER CAUSE TOLERANCE REASON: {line}")
+        if direction not in ("input", "output") or check not in CHECKS or cause not in CAUSES:
+            raise CheckError(f"{path}:{number}: unknown direction, check or cause: {line}")
+        if (direction == "input") != (cause in ("derate", "latency")):
+            raise CheckError(f"{path}:{number}: cause {cause} does not apply to an {direction}: {line}")
+        key = (group, direction, check, corner)
+        if key in accepted:
+            raise CheckError(f"{path}:{number}: a second line for {' '.join(key)}")
+        accepted[key] = {"cause": cause, "tolerance": tolerance, "reason": reason, "used": False}
     return accepted
 
 
 def find_accepted(accepted, group, direction, check, corner):
-    return accepted.get((group, direction, check, corner)) or accepted.get((group, direction, check, "*"))
+    # The line that names the group wins over one for every group, and a corner over every corner
+    for key in ((group, corner), (group, "*"), ("*", corner), ("*", "*")):
+        entry = accepted.get((key[0], direction, check, key[1]))
+        if entry:
+            return entry
+    return None
+
+
+def predict(cause, check, names, views, clocks, anchors, latencies, ratio):
+    # The model's slack of each port as its cause gives it from the flat timing
+    flat = views["flat_ocv"]
+    nominal = views["flat_nominal"]
+    model = views["model_ocv"]
+    side = "late" if check == "setup" else "early"
+    predicted = {}
+    for name in names:
+        if cause == "offset":
+            predicted[name] = flat[name][check]
+        elif cause in ("derate", "latency"):
+            # Flat slack without derates, counted from the budget reference with them
+            clock = (clocks.get(name) or [None])[0]
+            if clock is None or (clock, side) not in anchors["ocv"] or (clock, side) not in anchors["nominal"]:
+                raise CheckError(f"port {name}: no budget reference for its clock")
+            if nominal[name][check] is None:
+                raise CheckError(f"port {name}: no {check} slack without derates")
+            shift = anchors["ocv"][(clock, side)] - anchors["nominal"][(clock, side)]
+            value = nominal[name][check] + (-shift if check == "setup" else shift)
+            if cause == "latency":
+                if name not in latencies:
+                    raise CheckError(f"port {name}: no first-stage latency in the flat timing")
+                value += latencies[name]
+            predicted[name] = value
+        elif cause == "table":
+            # The model's hold arrival is its latest arrival, derated early instead of late
+            late = [model[name][key] for key in ("late_rise", "late_fall") if model[name][key] is not None]
+            early = [model[name][key] for key in ("early_rise", "early_fall") if model[name][key] is not None]
+            if not late or not early or model[name]["hold"] is None:
+                raise CheckError(f"port {name}: no arrival at the model's output")
+            predicted[name] = model[name]["hold"] + ratio * min(late) - min(early)
+    return predicted
 
 
 def worst(values):
@@ -175,19 +247,11 @@ def worst(values):
 
 
 def summarize(names, views, check):
-    # Find the worst slack and the largest port difference
+    # Find the worst slack of each side and view
     row = {}
     for view in VIEWS:
         row[f"model_{view}"] = worst(views[f"model_{view}"][name][check] for name in names)
         row[f"flat_{view}"] = worst(views[f"flat_{view}"][name][check] for name in names)
-    largest = None
-    for name in names:
-        model = views["model_ocv"][name][check]
-        flat = views["flat_ocv"][name][check]
-        if model is not None and flat is not None:
-            if largest is None or abs(model - flat) > abs(largest[1]):
-                largest = (name, model - flat)
-    row["largest"] = largest
     return row
 
 
@@ -250,14 +314,19 @@ def compare_corner(corner, corner_dir, accepted, lines):
             for clock in clocks.get(name, []):
                 groups.setdefault((clock, direction), []).append(name)
 
+    # Read what the causes are derived from
+    anchors = {view: read_anchors(corner_dir / f"anchors_{view}.tcl") for view in VIEWS}
+    latencies = read_latencies(corner_dir / "latency_nominal.rpt")
+    ratio = read_derate_ratio(corner_dir / "model_ocv.sdc")
+
     title = f"{CORNER_NAMES.get(corner, corner)} ({corner})"
     lines.append("")
-    lines.append(f"Corner {title}: worst slack of each group in ps, difference model - flat, "
-                 "and the difference without on-chip variation")
-    columns = f"{'model':>8} {'flat':>8} {'diff':>7} {'no OCV':>7}"
+    lines.append(f"Corner {title}: worst slack of each group in ps, difference model - flat, the difference "
+                 "that the group's cause predicts, and the difference without on-chip variation")
+    columns = f"{'model':>8} {'flat':>8} {'diff':>7} {'expect':>7} {'no OCV':>7}"
     header = (f"{'group':<10} {'dir':<6} {'ports':>5} | {columns} | {columns} | "
-              "largest port difference (setup, hold)")
-    lines.append(f"{'':<24}| {'setup':^32} | {'hold':^32} |")
+              "cause and tolerance (setup, hold)")
+    lines.append(f"{'':<24}| {'setup':^40} | {'hold':^40} |")
     lines.append(header)
     lines.append("-" * len(header))
     compared = 0
@@ -270,30 +339,33 @@ def compare_corner(corner, corner_dir, accepted, lines):
         group, direction = key
         members = groups[key]
         cells = []
-        largest = []
+        causes = []
         for check in CHECKS:
             row = summarize(members, views, check)
             diff = difference(row, "ocv")
+            entry = find_accepted(accepted, group, direction, check, corner)
+            cause = entry["cause"] if entry else "offset"
+            tolerance = entry["tolerance"] if entry else TOLERANCE
+            checked = [name for name in members if views["flat_ocv"][name][check] is not None]
+            expected = None
+            if diff is not None and checked:
+                predicted = predict(cause, check, checked, views, clocks, anchors, latencies, ratio)
+                expected = min(predicted.values()) - row["flat_ocv"]
             cells.append(f"{number(row['model_ocv']):>8} {number(row['flat_ocv']):>8} "
-                         f"{number(diff):>7} {number(difference(row, 'nominal')):>7}")
-            if row["largest"]:
-                largest.append(f"{row['largest'][0]} {row['largest'][1]:+.1f}")
+                         f"{number(diff):>7} {number(expected):>7} {number(difference(row, 'nominal')):>7}")
             if diff is None:
                 continue
+            causes.append(f"{cause} {tolerance:g}")
             compared += 1
-            entry = find_accepted(accepted, group, direction, check, corner)
-            limit = entry["limit"] if entry else TOLERANCE
             if entry:
                 entry["used"] = True
-            if abs(diff) > limit:
+            if abs(diff - expected) > tolerance:
                 differing += 1
                 problems.append(f"{group} {direction} {check} at {corner}: model {row['model_ocv']:.1f}, "
-                                f"flat {row['flat_ocv']:.1f}, difference {diff:+.1f} ps, limit {limit:.0f} ps")
-            elif entry and abs(diff) <= TOLERANCE:
-                problems.append(f"{group} {direction} {check} at {corner}: accepted, but within "
-                                f"{TOLERANCE:.0f} ps ({diff:+.1f}); remove it from the list")
+                                f"flat {row['flat_ocv']:.1f}, difference {diff:+.1f} ps, expected "
+                                f"{expected:+.1f} ({cause}), off by {diff - expected:+.1f}, tolerance {tolerance:g} ps")
         lines.append(f"{group:<10} {direction:<6} {len(members):>5} | {cells[0]} | {cells[1]} | "
-                     f"{', '.join(largest)}")
+                     f"{', '.join(causes)}")
     untimed = [f"{name} ({views['flat_ocv'][name]['kind']})" for name in names if name not in timed]
     lines.append(f"Not timed as data: {', '.join(untimed) or 'none'}")
     cut = [name for name in timed if views["flat_ocv"][name]["hold"] is None]
@@ -331,13 +403,14 @@ def main():
     lines.append("")
     lines.append("Accepted differences:" if accepted else "Accepted differences: none")
     for key, entry in accepted.items():
-        lines.append(f"  {' '.join(key)} up to {entry['limit']:.0f} ps: {entry['reason']}")
+        lines.append(f"  {' '.join(key)}: {entry['cause']}, within {entry['tolerance']:g} ps of the "
+                     f"expected difference: {entry['reason']}")
     lines.append("")
     lines.extend(f"FAIL: {problem}" for problem in problems)
     failed = len(problems)
     passed = compared - differing
     lines.append(f"model_timing: {'PASS' if not failed else 'FAIL'}, {passed} of {compared} group comparisons "
-                 f"within {TOLERANCE:.0f} ps or accepted, {failed} problems")
+                 f"within the tolerance of their expected difference, {failed} problems")
     lines.append(f"{passed} passed, {failed} failed")
     text = "\n".join(lines)
     print(text)

@@ -87,3 +87,26 @@ foreach line [split [read $written] \n] {
 close $written
 write_anchors $out/anchors_nominal.tcl $references
 write_port_slacks $out/flat_nominal.rpt
+
+# Write the clock latency at each reset synchronizer's first stage
+# The model's setup arc from a reset port holds this latency, which the block's bound leaves out. The
+# model counts it from its clock pin, so the latency is taken from the latest load of the clock port's
+# net, past the delay of the port's driving cell.
+set latencies [open $out/latency_nominal.rpt w]
+foreach name {rst_n cfg_rst_n} {
+  set ends [find_timing_paths -from [get_ports $name] -path_delay max]
+  if {[llength $ends] == 0} {
+    error "no setup path from $name"
+  }
+  set end [lindex $ends 0]
+  set clock_pin [get_property $end endpoint_clock_pin]
+  set clock_port [get_full_name [lindex [get_property [get_property $end endpoint_clock] sources] 0]]
+  set load_arrivals [lmap pin [get_pins -of_objects [get_nets $clock_port]] {get_property $pin arrival_max_rise}]
+  if {[llength $load_arrivals] == 0} {
+    error "the net of clock port $clock_port has no load"
+  }
+  set latency [expr {[get_property $clock_pin arrival_max_rise] - [tcl::mathfunc::max {*}$load_arrivals]}]
+  puts $latencies [format "latency %s %s %.3f" $name [get_full_name $clock_pin] $latency]
+  puts [format "model_timing: %s first stage %s, clock latency %.3f" $name [get_full_name $clock_pin] $latency]
+}
+close $latencies

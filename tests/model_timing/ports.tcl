@@ -1,9 +1,13 @@
 # Port slack report
 
-# Write each port's direction, kind and worst setup and hold slack, one line a port
-# A port is a clock, a constant under case analysis, unconnected, or timed. Slack is in the
-# session's time unit, and "none" stands for a check that no path reaches.
+# Write each port's direction, kind, worst setup and hold slack and its arrivals, one line a port
+# A port is a clock, a constant under case analysis, unconnected, or timed. Slack and arrival are
+# in the session's time unit, and "none" stands for a check or an arrival that no path reaches. The
+# arrivals are the late rise, late fall, early rise and early fall at the port's pin.
 proc write_port_slacks {file_name} {
+  # Update the timing first, because OpenSTA crashes on a pin's arrival asked for before that
+  sta::worst_slack_cmd max
+
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -23,6 +27,7 @@ proc write_port_slacks {file_name} {
     set direction [get_property $port direction]
     set setup -
     set hold -
+    set arrivals {- - - -}
     set loads [get_pins -quiet -of_objects [get_nets -quiet $name]]
     if {$name in $clock_ports} {
       set kind clock
@@ -32,17 +37,22 @@ proc write_port_slacks {file_name} {
       set kind unconnected
     } else {
       set kind timed
-      set setup [format_slack [get_property $port slack_max]]
-      set hold [format_slack [get_property $port slack_min]]
+      set setup [format_time [get_property $port slack_max]]
+      set hold [format_time [get_property $port slack_min]]
+      set pin [sta::get_port_pin $port]
+      set arrivals {}
+      foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        lappend arrivals [format_time [get_property $pin $property]]
+      }
       incr timed
     }
-    puts $out "port $name $direction $kind $setup $hold"
+    puts $out "port $name $direction $kind $setup $hold [join $arrivals]"
   }
   close $out
   puts "model_timing: [llength $names] ports, $timed timed, in $file_name"
 }
 
-proc format_slack {value} {
+proc format_time {value} {
   if {![string is double -strict $value] || abs($value) > 1e20} {
     return none
   }
