@@ -28,6 +28,8 @@ Parasitics          ``6_final.spef``                        the flow's finish st
 Database            ``6_final.odb``                         the flow's finish stage
 Constraints         ``flow/constraints/bru_func.sdc``,      committed
                     ``flow/constraints/bru_shift.sdc``
+Hand-off            ``views/bru_func_handoff_slow.sdc``     ``flow/handoff_sdc.sh``
+constraints         and the same for typ, fast and shift
 ==================  ======================================  =====================================
 
 The abstract gives the bounding box as its size and obstructs the two rectangles of the L on every layer that the
@@ -43,7 +45,13 @@ constraints, so every arc through a macro is an estimate at SS and FF.
 The GDS contains the macros as their LEF abstracts, because the platform ships no layout of fakeram_256x128. The
 netlist leaves out physical-only cells and contains the stitched scan chains. The SPEF comes from the platform's
 extraction rules, whose one set serves every corner. The constraints are in ps and fF, and they source the
-sign-off installation's ``sdc.tcl`` for the mean clock arrival that the port budgets count from.
+sign-off installation's ``sdc.tcl`` for the mean clock arrival that the port budgets count from. Your top level
+does not have that file, so use the hand-off constraints instead: one file a mode and corner, equal to the
+committed SDC line for line except that each port budget carries the mean arrival of the routed block as a
+number (at SS, 382.6 ps late on clk in release 1.3), and each file names its run in its first lines. They hold
+only with propagated clocks, so set ``::clock_tree_built`` to 1 before you read them. ``make handoff-sdc``
+times the routed block under both and requires the same worst slack by port group, mode and corner within
+0.01 ps.
 
 Outline and pins
 ----------------
@@ -150,9 +158,12 @@ Accuracy of the timing views
 ``make model-timing`` checks the Liberty views against flat timing of the routed netlist. At each corner it
 times ``6_final.v`` with ``6_final.spef`` and ``bru_func.sdc``, and then ``bru_slow.lib`` or ``bru_fast.lib`` as
 the one cell of a top whose ports are driven and loaded as ``bru_func.sdc`` says (``tests/model_timing/top.sdc``).
-It prints the worst setup and hold slack of each port group, by prefix and by clock, in both, and fails where a
-group differs by more than 5 ps, unless ``tests/model_timing/accepted.txt`` lists the group with its reason and a
-limit. Set ``MODEL_TIMING_RESULTS`` to check the views of another results folder.
+It prints the worst setup and hold slack of each port group, by prefix and by clock, in both. Each line of
+``tests/model_timing/accepted.txt`` names the cause of a group's difference (the missing derates of the input
+arcs, the reset bound's clock latency, the one clock-to-output table of an output), from which the check predicts
+the group's model slack out of the same run's flat timing. It fails where a group's difference lies more than the
+line's tolerance (8 ps, 30 ps for the rot\_ and clk input setup) from that prediction, on either side. Set
+``MODEL_TIMING_RESULTS`` to check the views of another results folder.
 
 The model's arcs start at its clock pins, while the budgets count from the mean clock arrival at the registers.
 In your top you must therefore move every port delay by the block's insertion delay at that corner. A maximum
