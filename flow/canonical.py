@@ -111,8 +111,8 @@ def net_record(net):
 
 def block_record(block):
     return (
-        block.getDieArea().ll(), block.getDieArea().ur(),
-        block.getCoreArea().ll(), block.getCoreArea().ur(),
+        tuple((point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()),
+        tuple((point.getX(), point.getY()) for point in block.getCoreAreaPolygon().getPoints()),
         len(block.getRows()), len(block.getTrackGrids()),
         sorted((box.getBBox().xMin(), box.getBBox().yMin(), box.getBBox().xMax(), box.getBBox().yMax())
                for box in block.getBlockages()),
@@ -135,8 +135,11 @@ def read_database(path):
 
 
 def carry_over(old_block, new_block):
-    # Copy what DEF does not hold: supply rules, routing layers, locked placement, do-not-touch marks and
-    # routing guides
+    # Copy what DEF does not hold: the L-shaped core, supply rules, routing layers, locked placement,
+    # do-not-touch marks and routing guides
+    # Without the core polygon, the database derives one from the rows that encloses 28,154 um2 of the
+    # 40,907 um2 core (run full-7).
+    new_block.setCoreArea(old_block.getCoreAreaPolygon())
     for rule in old_block.getGlobalConnects():
         odb.dbGlobalConnect.create(new_block.findNet(rule.getNet().getName()), rule.getRegion(),
                                    rule.getInstPattern(), rule.getPinPattern())
@@ -176,7 +179,7 @@ def carry_over(old_block, new_block):
 
 def compare(old_block, new_block):
     if block_record(old_block) != block_record(new_block):
-        fail("the block's outline, rows, blockages, pins, rules or layers differ")
+        fail("the block's outline, core, rows, blockages, pins, rules or layers differ")
     if len(old_block.getInsts()) != len(new_block.getInsts()) or len(old_block.getNets()) != len(new_block.getNets()):
         fail("the number of instances or nets differs")
     for old_inst in old_block.getInsts():
