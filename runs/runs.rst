@@ -319,5 +319,25 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - 0 beyond a stock block's classes
      - 70,952 cells, 9,724.5 um² (5.54% SLVT)
      - :doc:`closure`, :doc:`signoff`, :doc:`release-1.3`
+   * - tree-1 to tree-4, the clock tree stage alone from full-6's placement (chains stitched again along the tree, macros on their write-data gate's clock, hold repair with HB delay cells)
+     - 31535ad, 4bb3f84 (before commit)
+     - clock tree
+     - −32.5 (tree-4)
+     - −405 (tree-4)
+     - +13.7 (estimate)
+     - not run
+     - not run
+     - 2,635 hold cells in tree-4 (8,510 in full-6)
+     - :doc:`recovery`
+   * - full-7, ``make signoff`` from a clean checkout in an empty build folder (ECO rounds: 19 swaps, 1 branch, 7 clock, 12 hold and 1 slew buffer; 7 swaps; ``eco3`` none), candidate for release 1.4; rebuild-7b, a second clean checkout built to global route, gave the same files
+     - 4bb3f84
+     - sign-off by ``make signoff`` (SIGNOFF FAIL on ``rebuilt`` and ``record`` alone, against release 1.3's views and record)
+     - +12.5
+     - 0
+     - +0.9 (FF)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - 64,124 cells, 9,306.1 um² (6.28% SLVT), 2,715 hold buffers
+     - :doc:`recovery`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.
