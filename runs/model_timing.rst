@@ -188,3 +188,12 @@ check was not run on it).
 The rebuild that failed was not at hand, so its groups were not timed again under the new list. The
 cause of rot_valid's pessimism without derates and of the clock-to-output offset is not settled, and the
 shift mode is still not compared.
+
+On the views of run full-7 (a clean-checkout ``make signoff`` of 4bb3f84, ``runs/recovery.rst``), the same check
+passes 110 of 111 groups and fails one::
+
+    FAIL: reset input setup at fast: model 790.2, flat 585.8, difference +204.4 ps, expected +195.2 (latency), off by +9.1, tolerance 8 ps
+
+The latency cause predicts the reset group within 4.6 ps on full-6 and within 9.1 ps on full-7 at FF, so its 8 ps
+tolerance, a stated rule rather than one derived from the cause, does not yet cover a rebuild. The miss stays
+listed until the prediction of the first synchronizer stage's latency is made exact.

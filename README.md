@@ -76,7 +76,15 @@ committed, then a second clean-checkout `make signoff` that must repeat it, and 
 then release 1.3 is the release, and its views are the committed ones.
 
 <img src="runs/final_routing.png" width="480" alt="Routed layout of bru, metal by layer over the L outline">
-<img src="runs/final_layout.png" width="320" alt="Placed cells of bru on the L outline">
+<img src="runs/final_units.png" width="480" alt="Standard cells of bru coloured by unit on the L outline">
+
+`runs/final_units.png` shows the standard cells of run full-6's final database coloured by unit, with the legend in
+the notch, drawn by `make unit_images BRU_RUN=full-6` (`flow/images_units.tcl`). Fill, tap and decap cells are
+hidden, and the eight macros are outlined. Synthesis is flat, so only registers, clock gates and the flow's own
+cells carry a unit name; every other cell, repair buffers included, takes the unit of the cells that it drives, or
+of its drivers where it drives only ports. Clock cells are the tree's buffers, the clock gates and every driver of
+a clock net, and the scan colour includes the hold buffers on the shift path. Other covers the stream ports and
+the reset synchronizers, most of it the digit port's skid buffer in the north-west column.
 
 ## Targets and results
 
