@@ -268,9 +268,20 @@ read at TT from the placement estimate with 10% input activity (a relative figur
      - 2,254
      - -15.7 / -71 ps
      - -28.5 / -1,034 ps, 2,599 hold cells in all
+   * - No dummy loads (``-dont_use_dummy_load``)
+     - 9.24 mW
+     - 2,143
+     - -22.8 / -106 ps
+     - not run
 
 The larger clusters take 11% off the clock group's power, but after global routing their setup is 10 ps worse
-with seventeen times the total negative slack, so neither setting is in the flow.
+with seventeen times the total negative slack, so that setting is not in the flow. Without the dummy loads, the
+tree builder leaves out the 248 clkload inverters (29.3 um² in full-7's final database, most of them SLVT), the
+clock group's estimate falls by 3.6%, and at SS the register skew falls from 131.3 to 113.4 ps and the mean
+insertion from 401.0 to 391.4 ps (``make clock_report``, placement estimate), with the same worst clock-pin
+slew. It has not been taken through global routing or a release run, and it would bring full-7's standard-cell
+area under the 9,300 um² bound by itself; its effect on the port register arrival, 40.6 ps in full-7 against a
+bound of 43.5 ps, is not measured.
 
 Candidate run full-7
 --------------------
@@ -320,8 +331,8 @@ Four recovery targets are missed, all narrowly: the area by 6.1 um², hold at FF
 power by 1.2 mW and the clock network by 0.07 mW. Hold at FF ended at +0.91 ps in the hold margin stage's own
 session, with 6 endpoints under 2 ps whose drivers had no slower threshold with setup to spare, and the ECO rounds
 add hold buffers only at endpoints under zero. For the clock network, the larger leaf clusters above cut the
-estimate by 11% but cost 10 ps of setup at global route; the dummy loads that the tree builder adds (250 clkload
-cells in release 1.3) and the 27 balancing delay buffers are not yet tried.
+estimate by 11% but cost 10 ps of setup at global route; leaving out the tree builder's dummy loads cut it by 3.6%
+at the tree stage, with less skew (above), and the 27 balancing delay buffers are not yet tried.
 
 Hold buffers of full-7 at global route, by the method of release 1.3's table (func, FF):
 
@@ -361,7 +372,9 @@ What is left open for release 1.4
   carried over), ``signoff run --record`` and its views committed, then a second clean-checkout ``make signoff``
   of that commit, whose verdict must be SIGNOFF PASS with ``rebuilt`` passing, and ``signoff run --release``.
   Detailed routing and the ECO stages have not yet been run twice from one input.
-- The four missed targets above, each with one attempt so far.
+- The four missed targets above, each with one attempt in a full run so far. Next in line: the tree without dummy
+  loads (area and clock power), and the ECO rounds taking every hold endpoint under 2 ps rather than under zero
+  (hold at FF).
 - The split of the tree at the port between the gates' tree and the ungated registers' tree, which most of the
   remaining hold buffers cross.
 - The pin access points that the canonical step drops from the global route's database.
