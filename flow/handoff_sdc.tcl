@@ -5,7 +5,7 @@ set spef $::env(HANDOFF_SPEF)
 set source_sdc $::env(HANDOFF_SDC)
 set output $::env(HANDOFF_OUTPUT)
 set corner $::env(HANDOFF_CORNER)
-set helper /opt/signoff/sdc.tcl
+set arrival_script /opt/signoff/sdc.tcl
 set corner_names {slow SS typ TT fast FF}
 
 # Read the routed block
@@ -69,7 +69,7 @@ proc resolved_delay {indent command reference side value rest} {
   return [format "%s%s -clock %s -%s %.3f %s" $indent $command [dict get $reference clock] $side $delay $rest]
 }
 
-# Resolve every use of the helper
+# Resolve every use of the arrival script
 set names [join [dict keys $references] |]
 set delay_pattern [string map [list NAMES $names] {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(NAMES)\s+(.*)$}]
 set use_pattern [string map [list NAMES $names] {at_mean_arrival|mean_clock_arrival|clock_arrival|\$\{?(NAMES)\M}]
@@ -77,7 +77,7 @@ set written {}
 set resolved 0
 foreach line $lines {
   if {[regexp {^\s*source\s+(\S+)\s*$} $line -> file]} {
-    if {$file ne $helper} {
+    if {$file ne $arrival_script} {
       error "$source_sdc sources $file, which the hand-off cannot resolve"
     }
     lappend written "# Budget references at [dict get $corner_names $corner] with propagated clocks, the registers nearest the mean"
@@ -97,7 +97,7 @@ foreach line $lines {
     }
     incr resolved
   } elseif {[regexp $use_pattern $line]} {
-    error "a use of the helper that the hand-off cannot resolve: $line"
+    error "a use of the arrival script that the hand-off cannot resolve: $line"
   } else {
     lappend written $line
   }

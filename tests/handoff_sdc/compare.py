@@ -71,7 +71,7 @@ def read_slacks(path):
 
 
 def check_text(committed, handoff, netlist_sha, spef_sha):
-    # Check the header and that only the helper's uses changed
+    # Check the header and that only the arrival script's uses changed
     problems = []
     lines = handoff.read_text().splitlines()
     if "" not in lines:
@@ -109,7 +109,7 @@ def check_text(committed, handoff, netlist_sha, spef_sha):
         changed += last - first
     for line in body:
         if (PROC_USE.search(line) and not line.startswith("#")) or "-reference_pin" in line:
-            problems.append(f"{handoff}: unresolved use of the helper: {line}")
+            problems.append(f"{handoff}: unresolved use of the arrival script: {line}")
     if changed == 0:
         problems.append(f"{handoff}: no line resolved")
     return problems
