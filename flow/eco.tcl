@@ -143,18 +143,22 @@ proc bru_swap {cell flavor} {
 }
 
 
-# Hold: give the cell that drives each failing endpoint a slower threshold, where its setup slack
-# allows (SL goes to L, L to R), or else the cell before it on its first input
-# The failing endpoints are read from the end-format report: in this session, expanding a hold path
-# into its cells stopped the timer (signal 7 in PathExpanded::expand, before any swap).
+# Hold: give the cell that drives each endpoint under the floor a slower threshold, where its setup
+# slack allows (SL goes to L, L to R), or else the cell before it on its first input
+# The endpoints are read from the end-format report: in this session, expanding a hold path into its
+# cells stopped the timer (signal 7 in PathExpanded::expand, before any swap). The floor is 2 ps rather
+# than zero, because run full-7 ended at +0.91 ps of hold at FF with six endpoints under 2 ps, which
+# no round took up.
+set hold_floor 2.0
 proc bru_hold_endpoints {} {
   sta::redirect_string_begin
-  report_checks -path_delay min -group_path_count 1000 -slack_max 0 -format end
+  report_checks -path_delay min -group_path_count 1000 -slack_max $::hold_floor -format end
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text \n] {
-    if {[string match *VIOLATED* $line]} {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {[regexp {^(\S+) .*\s(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)\s*$} $line -> name slack]
+        && $slack < $::hold_floor} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
       if {$pin ne ""} {
         lappend pins $pin
       }

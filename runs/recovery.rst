@@ -365,6 +365,18 @@ database that the global route writes after the canonical step holds no pin acce
 carry: detailed routing computes its own, but ``make correlation`` and ``flow/report_clock_rc.tcl`` stop on it
 (GRT-0263) until ``pin_access`` is run again on a copy (23 minutes on one thread).
 
+Hold floor of the ECO rounds
+----------------------------
+
+The ECO rounds now take every hold endpoint under 2 ps rather than under zero, for threshold swaps and then
+delay buffers (``flow/eco.tcl``). The ECO, its second round and the hold margin stage were run again with that
+change on a copy of full-7's build, from full-7's own routed database (run eco-7t, 8 threads): the first round
+found 10 endpoints under 2 ps in its session and added 21 hold buffers (full-7: 2 endpoints under zero, 12
+buffers), and in the second round's session, on the extraction of the first round's routed result, hold at FF read
++2.44 ps and setup at SS +11.97 ps, with no endpoint under 2 ps left for the hold margin stage (full-7: +0.91 and
++12.08 ps, 6 endpoints under 2 ps). Sign-off was not run on it; in full-7 the hold margin stage's session read
+hold within 0.01 ps of sign-off.
+
 What is left open for release 1.4
 ---------------------------------
 
@@ -372,9 +384,8 @@ What is left open for release 1.4
   carried over), ``signoff run --record`` and its views committed, then a second clean-checkout ``make signoff``
   of that commit, whose verdict must be SIGNOFF PASS with ``rebuilt`` passing, and ``signoff run --release``.
   Detailed routing and the ECO stages have not yet been run twice from one input.
-- The four missed targets above, each with one attempt in a full run so far. Next in line: the tree without dummy
-  loads (area and clock power), and the ECO rounds taking every hold endpoint under 2 ps rather than under zero
-  (hold at FF).
+- The four missed targets above, each with one attempt in a full run so far. Next in line is the tree without
+  dummy loads (area and clock power).
 - The split of the tree at the port between the gates' tree and the ungated registers' tree, which most of the
   remaining hold buffers cross.
 - The pin access points that the canonical step drops from the global route's database.
