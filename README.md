@@ -63,7 +63,7 @@ The flow has been reworked from the same RTL for a rebuild that repeats and for 
   flip-flops), each macro hangs on the clock of its own write-data gate, and the tree's hold repair uses the
   kit's HB delay cells. The hold margin is 12 ps, set from the spread of the global route's hold estimate against
   extraction, and the global route estimates M4 to M7 with the extraction's capacitance. The ECO's threshold
-  swaps aim at 10 ps of setup.
+  swaps aim at 10 ps of setup, and its rounds take every hold endpoint under 2 ps (after full-7).
 
 Run full-7, a clean-checkout `make signoff` of 4bb3f84 (2 h 55 min), passed every sign-off check but `rebuilt` and
 `record`, which compare it with release 1.3's committed views and record. Its figures are in the targets table
@@ -137,7 +137,9 @@ Open: nothing is in `signoff/pending`. These weaknesses pass sign-off and are li
   them. Each ECO round times its edits before routing them; the hold margin stage (`eco3`) works on the routed
   result, and after its swaps 7 endpoints stay under 2 ps of hold at FF in its own session (14 in full-4h), whose
   drivers had no slower threshold with 25 ps of setup to spare. The candidate full-7 has +12.5 ps and +0.9 ps,
-  with 6 endpoints under 2 ps of hold; the ECO rounds add hold buffers only where hold is under zero.
+  with 6 endpoints under 2 ps of hold, since its ECO rounds took only endpoints under zero. They now take every
+  endpoint under 2 ps; run again that way on full-7's routed database, their sessions read +2.44 ps of hold at FF
+  and +11.97 ps of setup at SS, which sign-off has not yet confirmed.
 - Release 1.3's views come from full-6, which a rebuild of its commit does not repeat from global routing on, so a
   clean-checkout `make signoff` of release 1.3 can give other views and then fails its `rebuilt` check. The current
   flow puts every repaired database into name order, and two clean checkouts of 4bb3f84 gave byte-identical
