@@ -58,7 +58,8 @@ export MAX_ROUTING_LAYER = M7
 # Clock tree
 # Timing is repaired in the hook after the tree, with the constraints read again, because the port
 # budgets follow the tree's mean arrival. SDC_FILE is unset by then, so the hook reads them by
-# BRU_SDC_FILE. One BUFx12 type keeps every level's delay alike. Clusters of 20 registers within
+# BRU_SDC_FILE. The builder takes one BUFx12 type, which keeps every level's delay alike, and the
+# hook then sizes the leaf buffers to their loads (flow/leaf_sizing.tcl). Clusters of 20 registers within
 # 40 um left far sinks of seven leaf nets at 122 ps of slew at TT on run full-2 (limit 60); the
 # clusters are held to 30 um.
 export PRE_CTS_TCL = $(BRU_FLOW)/pre_cts.tcl
@@ -68,6 +69,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
+# CTS_ARGS replaces the flags that the three settings above give, so they are repeated here. The tree
+# is built without dummy loads: on full-7's placement they were 248 clkload cells (29.3 um2) that
+# balanced light leaves by adding capacitance, and register skew at the slow corner fell from 131.3 to
+# 113.4 ps without them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 
 # Repair margins, in ps
 # The macro inputs need 50 ps of hold, which the Liberty view states, so the flow's own margins only

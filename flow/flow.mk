@@ -82,7 +82,7 @@ FLOW_ECO3_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,6)),,eco2)
 FLOW_FINISH_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,7)),,eco3)
 FLOW_VIEWS_AFTER = $(if $(filter $(FLOW_START),$(call FLOW_LATER,8)),,finish)
 
-FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha256 $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha256 $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/leaf_sizing.tcl \
   $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/scan_tree_order.py $(FLOW_DIR)/scan_procs.tcl \
   $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk $(FLOW_CANONICAL_INPUTS)
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha256 $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/post_global_route.tcl \

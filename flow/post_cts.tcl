@@ -87,6 +87,10 @@ estimate_parasitics -placement
 report_clock_skew
 report_wns
 report_tns
+source $::env(BRU_FLOW)/leaf_sizing.tcl
+report_clock_skew
+report_wns
+report_tns
 
 # Repair setup on the tree, then hold with the kit's delay cells, then legalize
 # The platform bars every xp cell, the HB delay cells among them. They are freed for the hold repair

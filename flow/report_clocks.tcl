@@ -191,6 +191,85 @@ foreach clock_name {clk cfg_clk} {
   lappend text ""
 }
 
+# Measure the port registers of clk against the mean arrival
+# Port budgets count from the mean late arrival at clk's registers (the SDC's at_mean_arrival), so a
+# register that a data port reaches through logic, or that reaches an output, sees its distance from
+# that mean as port skew. This is the tree stage's estimate of that figure, not sign-off's check. The
+# registers are the ends of the timed paths from the data inputs and the starts of those to the
+# outputs; the mean is over every register clock pin of clk, the macros' included.
+set port_figures null
+set clk_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst_name [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $arrival_of $inst_name]} {
+    lappend clk_arrivals [dict get $arrival_of $inst_name]
+  }
+}
+# The clock ports and the test ports (held by case analysis in func, or scan data) are left out.
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni {clk cfg_clk scan_en test_mode} && ![string match scan_in* $name]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_registers {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if {[llength $cell]} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {[llength $cell]} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+set port_distances {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst_name [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $port_registers $inst_name] && [dict exists $arrival_of $inst_name]} {
+    lappend port_distances [list [dict get $arrival_of $inst_name] $inst_name]
+  }
+}
+if {[llength $clk_arrivals] == 0 || [llength $port_distances] == 0} {
+  lappend failures port_registers
+  puts "clocks: FAIL no port register of clk with an arrival"
+} else {
+  set mean [expr {[tcl::mathop::+ {*}$clk_arrivals] / double([llength $clk_arrivals])}]
+  set worst 0.0
+  set worst_name ""
+  foreach entry $port_distances {
+    lassign $entry arrival name
+    if {abs($arrival - $mean) > abs($worst)} {
+      set worst [expr {$arrival - $mean}]
+      set worst_name $name
+    }
+  }
+  set port_spread [spread [lmap entry $port_distances {lindex $entry 0}]]
+  set farthest [lrange [lsort -real -decreasing -command [list apply {{mean first second} {
+      expr {abs($first - $mean) < abs($second - $mean) ? -1 : abs($first - $mean) > abs($second - $mean)}}} $mean] \
+      -index 0 $port_distances] 0 4]
+  set port_figures [json_object [list count [llength $port_distances] mean_all_ps [format %.1f $mean] \
+    worst_from_mean_ps [format %.1f $worst] worst_register [json_string $worst_name] \
+    min_ps [dict get $port_spread min_ps] max_ps [dict get $port_spread max_ps]]]
+  lappend text [format "Port registers of clk: %d, arrival %.1f to %.1f ps; mean over all registers %.1f ps; farthest %+.1f ps from it (%s)" \
+    [llength $port_distances] [dict get $port_spread min_ps] [dict get $port_spread max_ps] $mean $worst $worst_name]
+  foreach entry $farthest {
+    lassign $entry arrival name
+    lappend text [format "  %+6.1f ps  %s" [expr {$arrival - $mean}] $name]
+  }
+  lappend text ""
+}
+
 # Take the local skew of the worst paths between registers
 # Port paths are left out, since at the fast corner the port budgets hold every one of the worst
 # setup paths, and so are the crossings bounded with -ignore_clock_latency. Both ends use the same
@@ -325,7 +404,7 @@ regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
 close $status
 set json [json_object [list stage [json_string $stage] corner [json_string $corner] \
   parasitics [json_string $parasitics] database [json_string $database] clocks [json_object $clock_figures] \
-  local_skew [json_object $local_figures] \
+  port_registers $port_figures local_skew [json_object $local_figures] \
   slew [json_object [list sink_max_ps [format %.1f $sink_slew] sink_pin [json_string $sink_pin] \
     tree_max_ps [format %.1f $tree_slew] tree_pin [json_string $tree_pin]]] \
   cells [json_object [list clock_buffers $clock_buffer_count clock_gates $gates hold_buffers $hold_buffers]] \
