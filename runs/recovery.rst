@@ -273,15 +273,35 @@ read at TT from the placement estimate with 10% input activity (a relative figur
      - 2,143
      - -22.8 / -106 ps
      - not run
+   * - No dummy loads, leaf buffers sized to their loads (the flow of 9be638e)
+     - 7.62 mW
+     - 2,239
+     - -19.0 / -86 ps
+     - run full-8
 
 The larger clusters take 11% off the clock group's power, but after global routing their setup is 10 ps worse
 with seventeen times the total negative slack, so that setting is not in the flow. Without the dummy loads, the
 tree builder leaves out the 248 clkload inverters (29.3 um² in full-7's final database, most of them SLVT), the
 clock group's estimate falls by 3.6%, and at SS the register skew falls from 131.3 to 113.4 ps and the mean
 insertion from 401.0 to 391.4 ps (``make clock_report``, placement estimate), with the same worst clock-pin
-slew. It has not been taken through global routing or a release run, and it would bring full-7's standard-cell
-area under the 9,300 um² bound by itself; its effect on the port register arrival, 40.6 ps in full-7 against a
-bound of 43.5 ps, is not measured.
+slew. Its effect on the port registers was read with the figure that ``make clock_report`` now gives (the
+registers at the ends of timed paths from the data inputs and at the starts of those to the outputs, 1,891 of
+them, against the mean arrival over all of clk's register clock pins, placement estimate): at SS the farthest
+port register outside the reset synchronizer lies +12.7 ps from the mean, against +24.2 ps with dummy loads, and
+the synchronizer's two stages +59.1 against +69.6 ps. These are the tree stage's estimates, not sign-off's figure
+(full-7 read 40.6 ps there against the bound of 43.5 ps).
+
+The leaves were then sized. The tree builder takes BUFx12 for every buffer, and a leaf drives about twelve clock
+pins within a 30 um cluster: swapping the 560 leaves of full-7's tree that drive register clock pins alone (the
+others also drive dummy loads) to BUFx6f in one session took the clock
+group's estimate from 9.58 to 8.36 mW, with the sequential group 0.1 mW up from the slower clock edges. The tree
+hook now sizes each leaf buffer (one that drives register clock pins only) to the smallest of BUFx6f, BUFx8 and
+BUFx10 that keeps its sinks' slew within 45 ps at SS in the placement estimate, before the setup and hold repairs
+(``flow/leaf_sizing.tcl``). From full-7's placement with no dummy loads, 774 of the 782 leaves took BUFx6f and 8
+kept BUFx12; the clock group read 7.62 mW, register skew at SS 117.3 ps (113.4 without the sizing), the mean
+insertion 387.4 ps, the farthest port register outside the synchronizer +14.3 ps from the mean, the worst clock
+pin slew the same (one long leaf net, which keeps BUFx12), and the tree's hold repair added 2,239 cells against
+2,143. Both changes are in the flow of 9be638e, whose first release run is full-8.
 
 Candidate run full-7
 --------------------
@@ -384,8 +404,8 @@ What is left open for release 1.4
   carried over), ``signoff run --record`` and its views committed, then a second clean-checkout ``make signoff``
   of that commit, whose verdict must be SIGNOFF PASS with ``rebuilt`` passing, and ``signoff run --release``.
   Detailed routing and the ECO stages have not yet been run twice from one input.
-- The four missed targets above, each with one attempt in a full run so far. Next in line is the tree without
-  dummy loads (area and clock power).
+- The four missed targets above, each with one attempt in a full run so far. The tree without dummy loads and
+  with sized leaves (area and both power targets) and the ECO's 2 ps hold floor (hold at FF) are in full-8.
 - The split of the tree at the port between the gates' tree and the ungated registers' tree, which most of the
   remaining hold buffers cross.
 - The pin access points that the canonical step drops from the global route's database.
