@@ -38,7 +38,16 @@ def parse_arguments():
     parser.add_argument("--output", required=True, help="record to write (.rst)")
     parser.add_argument("--run-commit", default=None,
                         help="commit at which make signoff built the run, when it differs from the checkout's")
-    return parser.parse_args()
+    parser.add_argument("--run-name", default=None, help="name of the run, such as full-8")
+    parser.add_argument("--second-build", default=None,
+                        help="build folder of a second clean-checkout run of the release commit")
+    parser.add_argument("--second-signoff-log", default=None, help="printed output of the second run's signoff")
+    parser.add_argument("--second-commit", default=None, help="commit at which the second run was built")
+    parser.add_argument("--second-name", default=None, help="name of the second run")
+    args = parser.parse_args()
+    if (args.second_build is None) != (args.second_signoff_log is None):
+        parser.error("--second-build and --second-signoff-log go together")
+    return args
 
 
 def stage_of(log_name):
@@ -104,43 +113,13 @@ def table(header, rows):
     return lines
 
 
-def main():
-    args = parse_arguments()
-    build = pathlib.Path(args.build)
-    results = build / "flow/results/asap7/bru/base"
-    logs = build / "flow/logs/asap7/bru/base"
-    views = pathlib.Path(args.views)
+# Databases of each stage, compared between two runs
+DATABASES = ["1_synth.odb", "2_floorplan.odb", "3_place.odb", "4_cts.odb", "5_1_grt.odb", "5_2_route.odb", "5_route.odb",
+             "6_final.odb"]
+BUILT = ["6_final.gds", "6_final.spef", "6_final.odb", "6_final.v"]
 
-    # Read the run
-    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
-                           capture_output=True, text=True, check=True).stdout.strip()
-    print(f"release record: commit {commit}{' with local changes' if dirty else ''}")
-    stages = read_stage_times(logs)
-    print(f"release record: {sum(entry['steps'] for entry in stages.values())} steps in {len(stages)} stages")
-    checks, verdict = verdict_lines(pathlib.Path(args.signoff_log))
-    print(f"release record: {verdict}")
 
-    # Sum the files
-    committed = sorted(path for path in views.iterdir() if path.is_file() and path.suffix in (".lef", ".lib"))
-    if not committed:
-        fail(f"no .lef or .lib views in {views}")
-    built = [results / name for name in ("6_final.gds", "6_final.spef", "6_final.odb", "6_final.v")]
-
-    # Write the record
-    lines = [f"Release {args.release}", "=" * len(f"Release {args.release}"), ""]
-    if args.run_commit is None:
-        lines += [f"This record is written by ``flow/release_record.py`` from the run at commit ``{commit}``"
-                  + (" (with local changes)." if dirty else "."), ""]
-    else:
-        lines += [f"This record is written by ``flow/release_record.py`` at commit ``{commit}``"
-                  + (" (with local changes)" if dirty else "")
-                  + f", from the run that ``make signoff`` built at commit ``{args.run_commit}``.", ""]
-    lines += ["Verdict", "-------", "", "As printed by ``signoff run signoff/bru.toml``::", ""]
-    lines += ["    " + line for line in checks] + ["    " + verdict, ""]
-    lines += ["Stages", "------", "",
-              "Wall time and peak memory of each stage, summed and maximized over the steps whose logs end",
-              "with a timing line. Steps without one are named in the last column and are not in the sums.", ""]
+def stage_rows(stages):
     rows = []
     for stage, _ in STAGES:
         entry = stages[stage]
@@ -149,16 +128,92 @@ def main():
     total = sum(entry["seconds"] for entry in stages.values())
     rows.append(["total", sum(entry["steps"] for entry in stages.values()), f"{total / 60:.1f}",
                  f"{max(entry['peak_kb'] for entry in stages.values()) / 1048576:.1f}", ""])
-    lines += table(["Stage", "Timed steps", "Minutes", "Peak GB", "Untimed steps"], rows) + [""]
-    lines += ["Files", "-----", "",
-              "Committed views, and the build outputs that stay out of the repository. A rebuild at the same",
-              "commit and thread count repeats the stages through the clock tree in content, but from global",
-              "routing on it can differ, and so can these files (``runs/closure.rst``).", ""]
-    rows = []
-    for path in committed + built:
-        size, digest = checksum(path)
-        rows.append([f"``{path.name}``", "committed" if path in committed else "built", size, digest])
-    lines += table(["File", "Kept", "Bytes", "SHA-256"], rows) + [""]
+    return rows
+
+
+def run_section(title, build, signoff_log, commit_text):
+    """Verdict and stage table of one run, as record lines."""
+    logs = build / "flow/logs/asap7/bru/base"
+    stages = read_stage_times(logs)
+    print(f"release record: {title}: {sum(entry['steps'] for entry in stages.values())} steps in {len(stages)} stages")
+    checks, verdict = verdict_lines(signoff_log)
+    print(f"release record: {title}: {verdict}")
+    lines = [title, "-" * len(title), "", commit_text, "",
+             "As printed by ``signoff run signoff/bru.toml``::", ""]
+    lines += ["    " + line for line in checks] + ["    " + verdict, ""]
+    lines += ["Wall time and peak memory of each stage, summed and maximized over the steps whose logs end",
+              "with a timing line. Steps without one are named in the last column and are not in the sums.", ""]
+    lines += table(["Stage", "Timed steps", "Minutes", "Peak GB", "Untimed steps"], stage_rows(stages)) + [""]
+    return lines
+
+
+def main():
+    args = parse_arguments()
+    build = pathlib.Path(args.build)
+    results = build / "flow/results/asap7/bru/base"
+    views = pathlib.Path(args.views)
+
+    # Read the checkout
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                           capture_output=True, text=True, check=True).stdout.strip()
+    print(f"release record: commit {commit}{' with local changes' if dirty else ''}")
+    committed = sorted(path for path in views.iterdir() if path.is_file() and path.suffix in (".lef", ".lib"))
+    if not committed:
+        fail(f"no .lef or .lib views in {views}")
+
+    # Write the record
+    lines = [f"Release {args.release}", "=" * len(f"Release {args.release}"), ""]
+    lines += [f"This record is written by ``flow/release_record.py`` at commit ``{commit}``"
+              + (" (with local changes)." if dirty else "."), ""]
+    first_name = args.run_name or "the release run"
+    first_commit = args.run_commit or commit
+    first_title = f"Run {args.run_name}" if args.run_name else "Release run"
+    lines += run_section(first_title, build, pathlib.Path(args.signoff_log),
+                         f"One ``make signoff`` from a clean checkout of ``{first_commit}``.")
+    second = None
+    if args.second_build is not None:
+        second = pathlib.Path(args.second_build)
+        second_title = f"Run {args.second_name}" if args.second_name else "Second run"
+        lines += run_section(second_title, second, pathlib.Path(args.second_signoff_log),
+                             f"One ``make signoff`` from a clean checkout of ``{args.second_commit or commit}``.")
+
+    # Sum the files
+    lines += ["Files", "-----", ""]
+    if second is None:
+        lines += [f"Committed views, and the build outputs of {first_name} that stay out of the repository.", ""]
+        rows = []
+        for path in committed + [results / name for name in BUILT]:
+            size, digest = checksum(path)
+            rows.append([f"``{path.name}``", "committed" if path in committed else "built", size, digest])
+        lines += table(["File", "Kept", "Bytes", "SHA-256"], rows) + [""]
+    else:
+        second_results = second / "flow/results/asap7/bru/base"
+        names = [args.run_name or "first", args.second_name or "second"]
+        lines += ["Each run's views, each stage's database and the final outputs of both runs (SHA-256, first 16",
+                  "digits; the committed views in full below). A view agrees when both runs' copies equal the",
+                  "committed one.", ""]
+        rows = []
+        agreed = 0
+        entries = [(path.name, path, results / path.name, second_results / path.name, "view")
+                   for path in committed]
+        for name in DATABASES + [name for name in BUILT if name not in DATABASES]:
+            entries.append((name, None, results / name, second_results / name, "built"))
+        for name, committed_path, first_path, second_path, kind in entries:
+            first_digest = checksum(first_path)[1]
+            second_digest = checksum(second_path)[1]
+            same = first_digest == second_digest
+            if committed_path is not None:
+                same = same and checksum(committed_path)[1] == first_digest
+            agreed += same
+            rows.append([f"``{name}``", kind, first_digest[:16], second_digest[:16], "yes" if same else "no"])
+        lines += table(["File", "Kind", names[0], names[1], "Agree"], rows) + [""]
+        lines += [f"{agreed} of {len(rows)} files agree.", ""]
+        rows = []
+        for path in committed:
+            size, digest = checksum(path)
+            rows.append([f"``{path.name}``", size, digest])
+        lines += table(["Committed view", "Bytes", "SHA-256"], rows) + [""]
     pathlib.Path(args.output).write_text("\n".join(lines))
     print(f"release record: wrote {args.output}")
 

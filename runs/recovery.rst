@@ -303,6 +303,12 @@ insertion 387.4 ps, the farthest port register outside the synchronizer +14.3 ps
 pin slew the same (one long leaf net, which keeps BUFx12), and the tree's hold repair added 2,239 cells against
 2,143. Both changes are in the flow of 9be638e, whose first release run is full-8.
 
+The tree stage's log reports fewer hold buffers than its database holds (763 against 2,148 HB4xp67 cells in
+full-7; 957 against 2,239 here). The repair's progress table restarts its buffer column six times in this run
+(at iterations 260, 370, 460, 680, 1,550 and 1,670 of 3,340), and the closing message (RSZ-0032) gives the last
+pass's count alone. The passes' last samples, taken every ten iterations, add up to 2,216, and the database's
+cells, named ``hold194`` to ``hold2438``, are 2,239.
+
 Candidate run full-7
 --------------------
 
