@@ -1,8 +1,8 @@
 # Gianfarrow-BRU functional mode, hand-off constraints at SS (slow)
-# Written by flow/handoff_sdc.tcl from flow/constraints/bru_func.sdc on run full-6
-# Results /var/cache/runF/flow/results/asap7/bru/base
-# Netlist 6_final.v sha256 559d22690c0b8d472f19456908495c8a7beeee785b987ca8024a211f4f14a9aa
-# Parasitics 6_final.spef sha256 5e325938fb98900f6036d2ea4f507873eac4a4e64c5fa9774ec0014a587ae3db
+# Written by flow/handoff_sdc.tcl from flow/constraints/bru_func.sdc on run full-8
+# Results /var/cache/runI/flow/results/asap7/bru/base
+# Netlist 6_final.v sha256 015c11d1103ad366a539a7fbe7c6c831b67c476b8fe1fcc7e69cb6399069415e
+# Parasitics 6_final.spef sha256 929c94a9e63b45a9e8cfb2f6fd0b4dba5609dfc9e40d0725274cd36288c1a048
 # Set clock_tree_built to 1 before reading this file. Its port delays hold the arrival of the
 # propagated clocks at this corner, so with ideal clocks every port would be timed wrongly.
 
@@ -42,50 +42,50 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Port budgets against the mean clock arrival at the registers
 # Budget references at SS with propagated clocks, the registers nearest the mean
-# clk: u_product_in.tail_data_q[350]$_SDFFE_PP0P_/CLK, clock arrival 382.644 ps late and 335.839 ps early
-# cfg_clk: u_reg_cfg.hold_wdata[28]$_DFFE_PP_/CLK, clock arrival 104.366 ps late and 89.764 ps early
+# clk: u_datapath.u_align.l_rotated[29]$_DFF_P_/CLK, clock arrival 377.525 ps late and 325.505 ps early
+# cfg_clk: u_reg_cfg.wdata_q[26]$_SDFF_PP0_/CLK, clock arrival 100.208 ps late and 85.932 ps early
 
 # Key-product interface, digits and products
 set key_inputs [get_ports {dig_ready prd_valid prd_data[*] prd_slot[*] prd_last}]
 set key_outputs [get_ports {dig_valid dig_data[*] dig_slot[*] dig_last prd_ready}]
-set_input_delay -clock clk -max 732.644 $key_inputs
-set_input_delay -clock clk -min 335.839 $key_inputs
-set_output_delay -clock clk -max -32.644 $key_outputs
-set_output_delay -clock clk -min -335.839 $key_outputs
+set_input_delay -clock clk -max 727.525 $key_inputs
+set_input_delay -clock clk -min 325.505 $key_inputs
+set_output_delay -clock clk -max -27.525 $key_outputs
+set_output_delay -clock clk -min -325.505 $key_outputs
 
 # Front-end streams, rotation, load and unload
 set front_inputs [get_ports {rot_valid rot_data[*] ld_valid ld_data[*] ld_slot[*] ul_ready}]
 set front_outputs [get_ports {rot_ready ld_ready ul_valid ul_data[*] ul_slot[*]}]
-set_input_delay -clock clk -max 862.644 $front_inputs
-set_input_delay -clock clk -min 335.839 $front_inputs
-set_output_delay -clock clk -max 97.356 $front_outputs
-set_output_delay -clock clk -min -335.839 $front_outputs
+set_input_delay -clock clk -max 857.525 $front_inputs
+set_input_delay -clock clk -min 325.505 $front_inputs
+set_output_delay -clock clk -max 102.475 $front_outputs
+set_output_delay -clock clk -min -325.505 $front_outputs
 
 # Register port
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock cfg_clk -max 2104.366 $register_inputs
-set_input_delay -clock cfg_clk -min 89.764 $register_inputs
-set_output_delay -clock cfg_clk -max 1895.634 $register_outputs
-set_output_delay -clock cfg_clk -min -89.764 $register_outputs
+set_input_delay -clock cfg_clk -max 2100.208 $register_inputs
+set_input_delay -clock cfg_clk -min 85.932 $register_inputs
+set_output_delay -clock cfg_clk -max 1899.792 $register_outputs
+set_output_delay -clock cfg_clk -min -85.932 $register_outputs
 
 # Scan ports
 # They carry no function here, and scan_en = 0 deselects every scan input. The front-end budget keeps
 # them constrained so that a stitched chain end is still timed against clk.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock clk -max 862.644 $scan_inputs
-set_input_delay -clock clk -min 335.839 $scan_inputs
-set_output_delay -clock clk -max 97.356 $scan_outputs
-set_output_delay -clock clk -min -335.839 $scan_outputs
+set_input_delay -clock clk -max 857.525 $scan_inputs
+set_input_delay -clock clk -min 325.505 $scan_inputs
+set_output_delay -clock clk -max 102.475 $scan_outputs
+set_output_delay -clock clk -min -325.505 $scan_outputs
 
 # Resets
 # Both are asynchronous and go only into their reset synchronizers (the test bypass is off), which
 # the crossing bound below covers. The delay gives the synchronizer inputs a start point.
-set_input_delay -clock clk -max 382.644 [get_ports rst_n]
-set_input_delay -clock clk -min 335.839 [get_ports rst_n]
-set_input_delay -clock cfg_clk -max 104.366 [get_ports cfg_rst_n]
-set_input_delay -clock cfg_clk -min 89.764 [get_ports cfg_rst_n]
+set_input_delay -clock clk -max 377.525 [get_ports rst_n]
+set_input_delay -clock clk -min 325.505 [get_ports rst_n]
+set_input_delay -clock cfg_clk -max 100.208 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -min 85.932 [get_ports cfg_rst_n]
 
 # Crossings between clk and cfg_clk
 # Every signal that crosses is either the input of a two-stage synchronizer or a bus that is held

@@ -1,8 +1,8 @@
 # Gianfarrow-BRU functional mode, hand-off constraints at TT (typ)
-# Written by flow/handoff_sdc.tcl from flow/constraints/bru_func.sdc on run full-6
-# Results /var/cache/runF/flow/results/asap7/bru/base
-# Netlist 6_final.v sha256 559d22690c0b8d472f19456908495c8a7beeee785b987ca8024a211f4f14a9aa
-# Parasitics 6_final.spef sha256 5e325938fb98900f6036d2ea4f507873eac4a4e64c5fa9774ec0014a587ae3db
+# Written by flow/handoff_sdc.tcl from flow/constraints/bru_func.sdc on run full-8
+# Results /var/cache/runI/flow/results/asap7/bru/base
+# Netlist 6_final.v sha256 015c11d1103ad366a539a7fbe7c6c831b67c476b8fe1fcc7e69cb6399069415e
+# Parasitics 6_final.spef sha256 929c94a9e63b45a9e8cfb2f6fd0b4dba5609dfc9e40d0725274cd36288c1a048
 # Set clock_tree_built to 1 before reading this file. Its port delays hold the arrival of the
 # propagated clocks at this corner, so with ideal clocks every port would be timed wrongly.
 
@@ -42,50 +42,50 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Port budgets against the mean clock arrival at the registers
 # Budget references at TT with propagated clocks, the registers nearest the mean
-# clk: u_datapath.u_crossbar.held_plain_q[0][56]$_DFF_P_/CLK, clock arrival 287.958 ps late and 251.436 ps early
-# cfg_clk: u_reg_cfg.hold_wdata[28]$_DFFE_PP_/CLK, clock arrival 78.724 ps late and 67.864 ps early
+# clk: u_product_in.out_data[126]$_SDFFE_PP0P_/CLK, clock arrival 283.104 ps late and 248.618 ps early
+# cfg_clk: u_reg_cfg.wdata_q[29]$_SDFF_PP0_/CLK, clock arrival 74.384 ps late and 63.913 ps early
 
 # Key-product interface, digits and products
 set key_inputs [get_ports {dig_ready prd_valid prd_data[*] prd_slot[*] prd_last}]
 set key_outputs [get_ports {dig_valid dig_data[*] dig_slot[*] dig_last prd_ready}]
-set_input_delay -clock clk -max 637.958 $key_inputs
-set_input_delay -clock clk -min 251.436 $key_inputs
-set_output_delay -clock clk -max 62.042 $key_outputs
-set_output_delay -clock clk -min -251.436 $key_outputs
+set_input_delay -clock clk -max 633.104 $key_inputs
+set_input_delay -clock clk -min 248.618 $key_inputs
+set_output_delay -clock clk -max 66.896 $key_outputs
+set_output_delay -clock clk -min -248.618 $key_outputs
 
 # Front-end streams, rotation, load and unload
 set front_inputs [get_ports {rot_valid rot_data[*] ld_valid ld_data[*] ld_slot[*] ul_ready}]
 set front_outputs [get_ports {rot_ready ld_ready ul_valid ul_data[*] ul_slot[*]}]
-set_input_delay -clock clk -max 767.958 $front_inputs
-set_input_delay -clock clk -min 251.436 $front_inputs
-set_output_delay -clock clk -max 192.042 $front_outputs
-set_output_delay -clock clk -min -251.436 $front_outputs
+set_input_delay -clock clk -max 763.104 $front_inputs
+set_input_delay -clock clk -min 248.618 $front_inputs
+set_output_delay -clock clk -max 196.896 $front_outputs
+set_output_delay -clock clk -min -248.618 $front_outputs
 
 # Register port
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock cfg_clk -max 2078.724 $register_inputs
-set_input_delay -clock cfg_clk -min 67.864 $register_inputs
-set_output_delay -clock cfg_clk -max 1921.276 $register_outputs
-set_output_delay -clock cfg_clk -min -67.864 $register_outputs
+set_input_delay -clock cfg_clk -max 2074.384 $register_inputs
+set_input_delay -clock cfg_clk -min 63.913 $register_inputs
+set_output_delay -clock cfg_clk -max 1925.616 $register_outputs
+set_output_delay -clock cfg_clk -min -63.913 $register_outputs
 
 # Scan ports
 # They carry no function here, and scan_en = 0 deselects every scan input. The front-end budget keeps
 # them constrained so that a stitched chain end is still timed against clk.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock clk -max 767.958 $scan_inputs
-set_input_delay -clock clk -min 251.436 $scan_inputs
-set_output_delay -clock clk -max 192.042 $scan_outputs
-set_output_delay -clock clk -min -251.436 $scan_outputs
+set_input_delay -clock clk -max 763.104 $scan_inputs
+set_input_delay -clock clk -min 248.618 $scan_inputs
+set_output_delay -clock clk -max 196.896 $scan_outputs
+set_output_delay -clock clk -min -248.618 $scan_outputs
 
 # Resets
 # Both are asynchronous and go only into their reset synchronizers (the test bypass is off), which
 # the crossing bound below covers. The delay gives the synchronizer inputs a start point.
-set_input_delay -clock clk -max 287.958 [get_ports rst_n]
-set_input_delay -clock clk -min 251.436 [get_ports rst_n]
-set_input_delay -clock cfg_clk -max 78.724 [get_ports cfg_rst_n]
-set_input_delay -clock cfg_clk -min 67.864 [get_ports cfg_rst_n]
+set_input_delay -clock clk -max 283.104 [get_ports rst_n]
+set_input_delay -clock clk -min 248.618 [get_ports rst_n]
+set_input_delay -clock cfg_clk -max 74.384 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -min 63.913 [get_ports cfg_rst_n]
 
 # Crossings between clk and cfg_clk
 # Every signal that crosses is either the input of a two-stage synchronizer or a bus that is held
