@@ -29,7 +29,6 @@ set unit_rules {
   u_cfg_reset_sync.*              other
   scan_*                          scan
   clkbuf_*                        clock
-  clkload*                        clock
   delaybuf_*                      clock
   eco_clock*                      clock
   eco_branch*                     clock
