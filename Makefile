@@ -73,11 +73,12 @@ signoff: finish
 	exit $$status
 
 # Release record of the last whole sign-off, with the committed views' checksums
-# RUN_NAME names the run. SECOND_BUILD, with SECOND_LOG, SECOND_COMMIT and SECOND_NAME, adds a second
+# RUN_NAME names the run, RECORD_LOG the output of signoff run --record on its build. SECOND_BUILD, with SECOND_LOG, SECOND_COMMIT and SECOND_NAME, adds a second
 # clean-checkout run of the release commit, and the record then compares the two runs' files.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 RUN_NAME ?=
 RUN_COMMIT ?=
+RECORD_LOG ?=
 SECOND_BUILD ?=
 SECOND_LOG ?= $(SECOND_BUILD)/signoff_bru.log
 SECOND_COMMIT ?=
@@ -86,7 +87,7 @@ SECOND_NAME ?=
 release-record:
 	python3 flow/release_record.py --release $(RELEASE) --build build --signoff-log build/signoff_bru.log \
 	  --views views --output runs/release-$(RELEASE).rst $(if $(RUN_NAME),--run-name $(RUN_NAME)) \
-	  $(if $(RUN_COMMIT),--run-commit $(RUN_COMMIT)) \
+	  $(if $(RUN_COMMIT),--run-commit $(RUN_COMMIT)) $(if $(RECORD_LOG),--record-log $(RECORD_LOG)) \
 	  $(if $(SECOND_BUILD),--second-build $(SECOND_BUILD) --second-signoff-log $(SECOND_LOG)) \
 	  $(if $(SECOND_COMMIT),--second-commit $(SECOND_COMMIT)) $(if $(SECOND_NAME),--second-name $(SECOND_NAME))
 

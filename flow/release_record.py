@@ -39,6 +39,8 @@ def parse_arguments():
     parser.add_argument("--run-commit", default=None,
                         help="commit at which make signoff built the run, when it differs from the checkout's")
     parser.add_argument("--run-name", default=None, help="name of the run, such as full-8")
+    parser.add_argument("--record-log", default=None,
+                        help="printed output of signoff run --record on the first run's build, its views committed")
     parser.add_argument("--second-build", default=None,
                         help="build folder of a second clean-checkout run of the release commit")
     parser.add_argument("--second-signoff-log", default=None, help="printed output of the second run's signoff")
@@ -131,7 +133,7 @@ def stage_rows(stages):
     return rows
 
 
-def run_section(title, build, signoff_log, commit_text):
+def run_section(title, build, signoff_log, commit_text, record_log=None):
     """Verdict and stage table of one run, as record lines."""
     logs = build / "flow/logs/asap7/bru/base"
     stages = read_stage_times(logs)
@@ -139,8 +141,14 @@ def run_section(title, build, signoff_log, commit_text):
     checks, verdict = verdict_lines(signoff_log)
     print(f"release record: {title}: {verdict}")
     lines = [title, "-" * len(title), "", commit_text, "",
-             "As printed by ``signoff run signoff/bru.toml``::", ""]
+             "As printed by ``signoff run signoff/bru.toml`` at the end of ``make signoff``::", ""]
     lines += ["    " + line for line in checks] + ["    " + verdict, ""]
+    if record_log is not None:
+        record_checks, record_verdict = verdict_lines(record_log)
+        print(f"release record: {title}, recorded: {record_verdict}")
+        lines += ["With this run's views in ``views/``, as printed by ``signoff run signoff/bru.toml --record`` on",
+                  "the same build::", ""]
+        lines += ["    " + line for line in record_checks] + ["    " + record_verdict, ""]
     lines += ["Wall time and peak memory of each stage, summed and maximized over the steps whose logs end",
               "with a timing line. Steps without one are named in the last column and are not in the sums.", ""]
     lines += table(["Stage", "Timed steps", "Minutes", "Peak GB", "Untimed steps"], stage_rows(stages)) + [""]
@@ -170,7 +178,8 @@ def main():
     first_commit = args.run_commit or commit
     first_title = f"Run {args.run_name}" if args.run_name else "Release run"
     lines += run_section(first_title, build, pathlib.Path(args.signoff_log),
-                         f"One ``make signoff`` from a clean checkout of ``{first_commit}``.")
+                         f"One ``make signoff`` from a clean checkout of ``{first_commit}``.",
+                         pathlib.Path(args.record_log) if args.record_log else None)
     second = None
     if args.second_build is not None:
         second = pathlib.Path(args.second_build)
@@ -181,9 +190,11 @@ def main():
     # Sum the files
     lines += ["Files", "-----", ""]
     if second is None:
-        lines += [f"Committed views, and the build outputs of {first_name} that stay out of the repository.", ""]
+        lines += [f"Committed views, and each stage's database and the final outputs of {first_name}, which stay",
+                  "out of the repository.", ""]
         rows = []
-        for path in committed + [results / name for name in BUILT]:
+        for path in committed + [results / name for name in DATABASES + [name for name in BUILT
+                                                                          if name not in DATABASES]]:
             size, digest = checksum(path)
             rows.append([f"``{path.name}``", "committed" if path in committed else "built", size, digest])
         lines += table(["File", "Kept", "Bytes", "SHA-256"], rows) + [""]
