@@ -4,8 +4,8 @@ Gianfarrow-BRU integration notes
 The block ``bru`` is the blind-rotation engine of the accelerator, hardened as one flat ASAP7 block with an
 L-shaped outline. The top level places 32 of them, each beside its key-product partition, with the neighbour's
 twiddle store in the block's notch. What the ports do is specified in :doc:`interface`, and the floorplan and
-clocking are derived in :doc:`specification`. Every measured figure below comes from the release run (release 1.3,
-run full-6), whose record gives its commit.
+clocking are derived in :doc:`specification`. Every measured figure below comes from the release run (release 1.4,
+run full-8), whose record gives its commit.
 
 Hand-off views
 --------------
@@ -48,7 +48,7 @@ extraction rules, whose one set serves every corner. The constraints are in ps a
 sign-off installation's ``sdc.tcl`` for the mean clock arrival that the port budgets count from. Your top level
 does not have that file, so use the hand-off constraints instead: one file a mode and corner, equal to the
 committed SDC line for line except that each port budget carries the mean arrival of the routed block as a
-number (at SS, 382.6 ps late on clk in release 1.3), and each file names its run in its first lines. They hold
+number (at SS, 377.5 ps late on clk in release 1.4), and each file names its run in its first lines. They hold
 only with propagated clocks, so set ``::clock_tree_built`` to 1 before you read them. ``make handoff-sdc``
 times the routed block under both and requires the same worst slack by port group, mode and corner within
 0.01 ps.
@@ -110,7 +110,7 @@ every M9 pin, and hold the drop at the block's pins within 3% less the block's o
 =====  ===================================  ===================================
 Rail   Block's own drop (the release run)   Left for the top's grid
 =====  ===================================  ===================================
-VDD    1.98% (13.9 mV)                      1.02%
+VDD    1.75% (12.2 mV)                      1.25%
 VSS    1.48% (10.3 mV)                      1.52%
 =====  ===================================  ===================================
 
@@ -133,8 +133,8 @@ Liberty views needs nothing more, because their arcs already contain it.
 =======  ===========================  ===========================  ===========================
 Clock    SS (the release run)         TT (the release run)         FF (the release run)
 =======  ===========================  ===========================  ===========================
-clk      359.2 ps                     269.7 ps                     219.5 ps
-cfg_clk  96.7 ps                      72.7 ps                      59.4 ps
+clk      351.5 ps                     265.9 ps                     217.2 ps
+cfg_clk  92.6 ps                      69.3 ps                      56.3 ps
 =======  ===========================  ===========================  ===========================
 
 Every timed port is registered at the boundary. A budget is the part of the cycle that belongs to the top, counted
@@ -145,12 +145,13 @@ its own hold. Setup is timed at SS and hold at FF. rst_n and cfg_rst_n are async
 =================  =======================  =======  ======  ==========================  ==========================
 Interface          Ports                    Clock    Budget  Worst setup slack, SS       Worst hold slack, FF
 =================  =======================  =======  ======  ==========================  ==========================
-Key-product        dig\_\*, prd\_\*         clk      350 ps  +27.8 ps                    +12.7 ps
-Front-end streams  rot\_\*, ld\_\*, ul\_\*  clk      480 ps  +23.6 ps                    +10.0 ps
-Register port      reg\_\*                  cfg_clk  2.0 ns  +1,688 ps                   +15.0 ps
+Key-product        dig\_\*, prd\_\*         clk      350 ps  +38.1 ps                    +22.3 ps
+Front-end streams  rot\_\*, ld\_\*, ul\_\*  clk      480 ps  +38.4 ps                    +6.5 ps
+Register port      reg\_\*                  cfg_clk  2.0 ns  +1,746.5 ps                 +8.5 ps
 =================  =======================  =======  ======  ==========================  ==========================
 
-The slacks are those of the release run, with extracted parasitics and 5% on-chip variation.
+The slacks are those of the release run's inputs in flat timing (``make model-timing``), with extracted
+parasitics and 5% on-chip variation.
 
 Accuracy of the timing views
 ----------------------------
@@ -179,8 +180,7 @@ These properties of the views show in the check and have to be covered at the to
   outputs therefore reads optimistic, most of all on the valid and ready outputs.
 - The bound on the reset synchronizer inputs leaves out the clock latency, which a setup arc always holds. The top
   restates the bound on ``rst_n`` and ``cfg_rst_n``, and the reset group is accepted with that reason.
-- Hold inside the block is met at FF by only +0.67 ps in sign-off of the block alone (the release run), and 7
-  endpoints sit under 2 ps. A top that times the block flat, with its own clock driver, boundary parasitics and
+- Hold inside the block is met at FF by only +2.18 ps in sign-off of the block alone (the release run). A top that times the block flat, with its own clock driver, boundary parasitics and
   derates, can read internal hold a few picoseconds worse than the block alone, and such misses would be inside
   the block. The views cannot show them. Time the block flat at FF at the top, or drive its clock pins as the
   constraints assume, before relying on the block's own hold figure. This was not measured here, since no top
@@ -247,7 +247,8 @@ register is ignored and sets no error bit.
 Scan
 ----
 
-The block has full scan in 16 chains, balanced to within one flip-flop and stitched by location after placement.
+The block has full scan in 16 chains, balanced to within one flip-flop, stitched by location after placement and
+again in clock tree order at the tree stage.
 Chain i runs from scan_in[i] through an input buffer along the i-th of 16 strips from the west, and ends on
 scan_out[i] through an output buffer. In the release run the chains hold 11,875 flip-flops,
 742 or 743 a chain. The ASAP7 scan flip-flop has only an inverted output, so every link inverts, and

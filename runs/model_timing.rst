@@ -197,3 +197,19 @@ passes 110 of 111 groups and fails one::
 The latency cause predicts the reset group within 4.6 ps on full-6 and within 9.1 ps on full-7 at FF, so its 8 ps
 tolerance, a stated rule rather than one derived from the cause, does not yet cover a rebuild. The miss stays
 listed until the prediction of the first synchronizer stage's latency is made exact.
+
+On the views of run full-8 (release 1.4, a clean-checkout ``make signoff`` of 9be638e), the check that ``make
+signoff`` ran passes 105 of 111 group comparisons and fails six::
+
+    FAIL: dig_ input hold at slow: model 85.7, flat 70.0, difference +15.8 ps, expected +23.8 (derate), off by -8.0, tolerance 8 ps
+    FAIL: reset input setup at slow: model 703.7, flat 395.7, difference +308.0 ps, expected +298.8 (latency), off by +9.2, tolerance 8 ps
+    FAIL: reset input setup at fast: model 783.9, flat 586.9, difference +197.0 ps, expected +183.2 (latency), off by +13.7, tolerance 8 ps
+    FAIL: dig_ output setup at typ: model 234.7, flat 243.1, difference -8.4 ps, expected +0.0 (offset), off by -8.4, tolerance 8 ps
+    FAIL: ul_ output setup at typ: model 170.2, flat 178.3, difference -8.1 ps, expected +0.0 (offset), off by -8.1, tolerance 8 ps
+    FAIL: reset input setup at typ: model 757.7, flat 519.2, difference +238.5 ps, expected +225.8 (latency), off by +12.7, tolerance 8 ps
+
+The reset group now misses at every corner. In full-8 the ECO gave the reset synchronizer's leaf a clock branch
+of its own, which clocks its two stages 58.7 ps earlier at SS than the tree did, and the latency prediction counts
+the first stage's latency from the load of the clock port's net; whether the branch is what moves the prediction
+was not checked. The three other misses lie 0.1 to 0.4 ps past the tolerance. The check and its tolerances stay as
+they are, and these six stay listed as misses in the README.

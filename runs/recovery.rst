@@ -403,18 +403,107 @@ buffers), and in the second round's session, on the extraction of the first roun
 +12.08 ps, 6 endpoints under 2 ps). Sign-off was not run on it; in full-7 the hold margin stage's session read
 hold within 0.01 ps of sign-off.
 
+Release run full-8
+------------------
+
+Run full-8 is one ``make signoff`` from a clean checkout of 9be638e (the flow of full-7 with the core polygon
+carried over, the ECO's 2 ps hold floor, the tree without dummy loads and the sized leaves) in an empty build
+folder, on 8 threads: 3 h 33 min, 29.4 GB peak, with other runs beside it for part of the time. Its own
+sign-off ended ``SIGNOFF FAIL bru (not signed off): 28 passed; failed: rebuilt, record``, every other check
+passing, since the committed views and record were release 1.3's. With its views in ``views/``,
+``signoff run signoff/bru.toml --record`` on the same build ended ``SIGNOFF PASS bru: 29 passed``
+(``runs/release-1.4.rst``). Its own checks passed but one: ``make model-timing`` passed 105 of 111 groups
+(below).
+
+Figures at sign-off (``build/signoff/bru/report.json`` and the power check's ``instances.tsv`` of each run):
+
+=========================================  ==================  ==================  ==================  ================
+Target                                     Release 1.3         Full-7 (4bb3f84)    Full-8 (9be638e)    Bound
+                                           (full-6)                                release 1.4
+=========================================  ==================  ==================  ==================  ================
+Hold buffers (tree, global route, ECO)     9,736               2,715               2,699               at most 4,868
+                                           (9,678 + 58)        (2,148 + 555 + 12)  (2,239 + 425 + 35)
+Placed cells                               70,952              64,124              63,898              at most 66,100
+Standard-cell area                         9,724.5 um²         9,306.1 um²         9,218.3 um²         at most 9,300
+Standard-cell power at TT (total less      32.5 mW             32.1 mW             30.5 mW             at most 30.9
+macros, sustained workload)
+Clock network power                        8.05 mW             8.07 mW             6.48 mW             below 8.0
+Setup at SS (func, shift)                  +1.8, +612 ps       +12.5, +614.9 ps    +12.4, +610.7 ps    at least +10
+Hold at FF (func and shift)                +0.67 ps            +0.9 ps             +2.18 ps            at least +1
+Hold at SS, TT                             +8.8, +9.2 ps       +18.0, +11.1 ps     +14.0, +11.4 ps     none
+Setup at TT, FF                            +104.3, +146.4 ps   +89.4, +118.7 ps    +65.9, +92.6 ps     none
+Clock-pin slew at TT                       53.2 ps             53.2 ps             53.9 ps             at most 60
+Port register arrival from the mean, SS    38.8 ps             40.6 ps             22.7 ps             at most 43.5
+(TT, FF in full-8: 15.7, 13.0 ps)
+Clock skew (sign-off's clock_skew_ns)      121.9 ps            129.1 ps            121.7 ps            none
+SLVT share                                 5.54%               6.28% (4,024)       7.28% (4,651)       at most 32%
+step_cycles                                1,182               1,182               1,182               at most 1,300
+Power in all (macros 66.3 mW)              98.8 mW             98.4 mW             96.8 mW             none
+Static IR drop                             1.98%               1.89%               1.75%               within 3%
+Wire, vias                                 658 mm, 711,575     676 mm, 692,482     676 mm, 690,524     none
+=========================================  ==================  ==================  ==================  ================
+
+Every recovery target is met in full-8. The power split is 13.42 mW sequential, 10.57 mW combinational and
+6.48 mW in the clock network, with 1.14 mW of leakage in all (full-7: 13.37, 10.68, 8.07, 1.13): the sized
+leaves took 1.24 mW off the tree's buffers (7.69 to 6.45 mW in the instance sums) and the flip-flops' internal
+power did not move. Hold buffers by stage: 2,239 at the tree (full-7 2,148), 425 at global route (555) and 35 in
+the ECO rounds (22 and 13; full-7 12).
+
+What the ECO rounds did
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Full-8's detailed route ended further from its global route than full-7's: the first ECO round's session read
+setup -12.9 ps at SS and hold -13.3 ps at FF on the routed database (full-7: -2.1 and -0.4), where the global
+route had read -8.6 and +12.0 ps (full-7: -18.7 and +9.7). The first round mended that in its session (setup
+73 swaps to SL, hold 12 swaps and 22 buffers, one clock branch for the reset synchronizer's leaf and seven
+buffers at clock pins over the slew bound), but its routed result read setup -18.6 ps and hold -11.2 ps in the
+second round's session. Comparing the clock arrival at every register clock pin of the two extractions
+(SS), 576 pins moved by more than 5 ps, all behind the clock edits of the first round: the slew buffer at
+``u_update.gen_word[1].select_half_q`` clocked it 45.2 ps later, which took 35 ps off its paths to the write-data
+registers of macros 1 and 5 (+22.3 to -13.7 ps); the one at the clock gate ``u_store.gen_macro[0].u_read_gate``
+moved its 150 read registers; the one at ``u_crossbar.x_base[263]`` clocked it 38.1 ps later and left the
+leaf's other pins up to 24 ps earlier, which took 20 ps of hold off the crossbar to align paths. The first
+round's session had timed those edits with estimated wires. The second round mended them in its session (411
+swaps to SL, 12 delay buffers for useful skew, 13 hold buffers; setup -1.3 ps, hold +2.2 ps after its edits),
+and the hold margin stage's session on the routed result read +2.18 ps of hold and +0.85 ps of setup. Sign-off
+read +12.4 ps of setup at SS and +2.18 ps of hold at FF; why the hold margin stage's session and sign-off
+differ by 11.6 ps in setup was not traced. So the margin at SS comes from the second round's swaps, and 411 of full-8's 4,651
+SLVT cells were taken there. The first round's clock edits are timed with estimated parasitics, which is a
+weakness of the flow: the same edits in full-7 cost nothing visible, and in full-8 they cost 35 ps on one path
+group. Mending the clock-pin slew at the tree stage, where the hold and setup repairs still follow, would take
+those edits out of the ECO; that has not been tried.
+
+The timing-view check
+~~~~~~~~~~~~~~~~~~~~~
+
+``make model-timing`` on full-8's views passed 105 of 111 group comparisons and failed six: the reset input
+setup at SS, TT and FF, 9.2, 12.7 and 13.7 ps off the latency that its cause predicts (tolerance 8 ps; full-7:
+9.1 ps at FF only), the ``dig_`` input hold at SS 8.0 ps off, and the ``dig_`` and ``ul_`` output setup at TT 8.4 and 8.1 ps
+off. The reset synchronizer's leaf is the one that the ECO gives a clock branch of its own, 58.7 ps earlier
+than the tree had it, and the prediction counts the first stage's latency from the clock port's net; that the
+branch is the cause of the larger reset differences is likely but not shown. The check stays as it is and these
+six stay listed as misses (README).
+
+A second build beside it
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 9be638e was cloned again into ``/var/tmp/co4/bru-rebuild-8b`` (run rebuild-8b) and built with ``make
+signoff`` from an empty build folder, started 1 h 49 min after full-8. Its synthesis, floorplan, placement,
+clock tree and global route databases are byte-identical to full-8's (the checksums in
+``runs/release-1.4.rst``). Its detailed route was stopped twice to keep memory for full-8 (once when full-8's
+second ECO round routed at the same time, once by a watch on free memory during full-8's ``--record`` run), and
+it was started again on its own after that.
+
 What is left open for release 1.4
 ---------------------------------
 
-- The release runs themselves: one clean-checkout ``make signoff`` of the current flow (with the core polygon
-  carried over), ``signoff run --record`` and its views committed, then a second clean-checkout ``make signoff``
-  of that commit, whose verdict must be SIGNOFF PASS with ``rebuilt`` passing, and ``signoff run --release``.
-  Detailed routing and the ECO stages have not yet been run twice from one input.
-- The four missed targets above, each with one attempt in a full run so far. The tree without dummy loads and
-  with sized leaves (area and both power targets) and the ECO's 2 ps hold floor (hold at FF) are in full-8.
+- The second clean-checkout ``make signoff`` of the release commit, whose verdict must be SIGNOFF PASS with
+  ``rebuilt`` passing, and ``signoff run --release``. Detailed routing and the ECO stages have not yet been
+  shown to repeat from one input.
+- The six model-timing misses of full-8 above.
+- The ECO's clock edits timed with estimated wires (above).
 - The split of the tree at the port between the gates' tree and the ungated registers' tree, which most of the
   remaining hold buffers cross.
-- The pin access points that the canonical step drops from the global route's database.
-
-
-
+- The pin access points that the canonical step drops from the global route's database. Running ``pin_access``
+  on a copy of full-8's global route database (338 s on 4 threads) did not cure the restore there: it then
+  stopped on another pin (GRT-0263 on a flip-flop output).

@@ -339,5 +339,25 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - 0 beyond a stock block's classes
      - 64,124 cells, 9,306.1 um² (6.28% SLVT), 2,715 hold buffers
      - :doc:`recovery`
+   * - tree-5 and tree-6, the clock tree stage alone from full-7's placement (no dummy loads; no dummy loads and leaf buffers sized to their loads)
+     - 9be638e (before commit)
+     - clock tree
+     - −19.0 (tree-6)
+     - −86 (tree-6)
+     - +10.6 (estimate)
+     - not run
+     - not run
+     - 2,239 hold cells in tree-6, clock group 7.62 mW (9.59 mW as full-7)
+     - :doc:`recovery`
+   * - full-8, ``make signoff`` from a clean checkout in an empty build folder (ECO rounds: 88 swaps, 1 branch, 7 clock, 22 hold and 1 slew buffer; 414 swaps, 12 delay and 13 hold buffers; ``eco3`` none), release 1.4's first run, signed off once its views were committed; rebuild-8b, a second clean checkout, gave the same files through global route
+     - 9be638e
+     - sign-off by ``make signoff`` (SIGNOFF FAIL on ``rebuilt`` and ``record`` alone, against release 1.3's views and record), then ``signoff run --record`` (SIGNOFF PASS)
+     - +12.4
+     - 0
+     - +2.18 (FF)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - 63,898 cells, 9,218.3 um² (7.28% SLVT), 2,699 hold buffers
+     - :doc:`recovery`, :doc:`release-1.4`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.
