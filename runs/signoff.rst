@@ -1,6 +1,9 @@
 Sign-off of the final database
 ==============================
 
+This page records release 1.3's sign-off. Release 1.4's (run full-8) is in ``runs/release-1.4.rst``, and
+``runs/signoff.csv`` now holds the figures that full-8's ``--record`` run wrote.
+
 ``signoff run signoff/bru.toml --record -j 4 --out build/signoff/record`` on run full-6's final database
 (release 1.3, ``runs/closure.rst``), in a checkout of f9cb431 that held this commit's views, not yet committed.
 Full-6 is one ``make signoff`` from a clean checkout of f9cb431 in an empty build folder (8 threads, 201
