@@ -492,14 +492,16 @@ signoff`` from an empty build folder, started 1 h 49 min after full-8. Its synth
 clock tree and global route databases are byte-identical to full-8's (the checksums in
 ``runs/release-1.4.rst``). Its detailed route was stopped twice to keep memory for full-8 (once when full-8's
 second ECO round routed at the same time, once by a watch on free memory during full-8's ``--record`` run), and
-it was started again on its own after that.
+was then run again on its own (``make -f flow/flow.mk route``, 54 minutes): its ``5_2_route.odb`` is
+byte-identical to full-8's (sha256 69bad3867861f834), and so is the route stage's content stamp. So two clean
+checkouts of 9be638e in different directories repeat every stage through detailed routing; the ECO stages and
+the finish were not run twice.
 
 What is left open for release 1.4
 ---------------------------------
 
 - The second clean-checkout ``make signoff`` of the release commit, whose verdict must be SIGNOFF PASS with
-  ``rebuilt`` passing, and ``signoff run --release``. Detailed routing and the ECO stages have not yet been
-  shown to repeat from one input.
+  ``rebuilt`` passing, and ``signoff run --release``. The ECO stages have not yet been shown to repeat.
 - The six model-timing misses of full-8 above.
 - The ECO's clock edits timed with estimated wires (above).
 - The split of the tree at the port between the gates' tree and the ungated registers' tree, which most of the

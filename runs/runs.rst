@@ -349,7 +349,7 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - not run
      - 2,239 hold cells in tree-6, clock group 7.62 mW (9.59 mW as full-7)
      - :doc:`recovery`
-   * - full-8, ``make signoff`` from a clean checkout in an empty build folder (ECO rounds: 88 swaps, 1 branch, 7 clock, 22 hold and 1 slew buffer; 414 swaps, 12 delay and 13 hold buffers; ``eco3`` none), release 1.4's first run, signed off once its views were committed; rebuild-8b, a second clean checkout, gave the same files through global route
+   * - full-8, ``make signoff`` from a clean checkout in an empty build folder (ECO rounds: 88 swaps, 1 branch, 7 clock, 22 hold and 1 slew buffer; 414 swaps, 12 delay and 13 hold buffers; ``eco3`` none), release 1.4's first run, signed off once its views were committed; rebuild-8b, a second clean checkout, gave the same files through detailed route
      - 9be638e
      - sign-off by ``make signoff`` (SIGNOFF FAIL on ``rebuilt`` and ``record`` alone, against release 1.3's views and record), then ``signoff run --record`` (SIGNOFF PASS)
      - +12.4

@@ -36,8 +36,8 @@ database are build outputs.
 
 The release is not complete: its second clean-checkout `make signoff` of the release commit, which must end
 SIGNOFF PASS with `rebuilt` passing, and `signoff run --release` have not been run. A second build of 9be638e in
-another directory (rebuild-8b) gave byte-identical databases through global routing; whether detailed routing and
-the ECO stages repeat is not yet shown (`runs/recovery.rst`).
+another directory (rebuild-8b) gave byte-identical databases through detailed routing; whether the ECO stages
+repeat is not yet shown (`runs/recovery.rst`).
 
 Release 1.4 rebuilds the frozen RTL with a flow that repeats and a clock tree with fewer hold buffers and less
 power (`runs/recovery.rst`):
@@ -45,7 +45,8 @@ power (`runs/recovery.rst`):
 - Every database that a repair writes is put into name order through DEF (`flow/canonical.tcl`), because the
   repairs reuse the ids of the cells they take back in an order that follows heap addresses. Two clean
   checkouts of one commit in different directories gave byte-identical databases at every stage through global
-  routing, for 4bb3f84 (full-7 and rebuild-7b) and for 9be638e (full-8 and rebuild-8b).
+  routing, for 4bb3f84 (full-7 and rebuild-7b) and for 9be638e (full-8 and rebuild-8b, also through detailed
+  routing).
 - At the clock tree stage the scan chains are stitched again in tree order, each macro hangs on the clock of its
   own write-data gate, the tree is built without dummy loads, each leaf buffer is sized to its load
   (`flow/leaf_sizing.tcl`: 774 of 782 leaves on BUFx6f in full-8's placement), and the tree's hold repair uses
@@ -133,8 +134,8 @@ Open: nothing is in `signoff/pending`. Release 1.4 is not complete (its second c
 
 - The second clean-checkout `make signoff` of the release commit has not been run, so it is not shown that a
   new user's build gives release 1.4's views. Two builds of 9be638e in different directories (full-8 and
-  rebuild-8b) gave the same files through global routing; rebuild-8b's detailed route was stopped twice to keep
-  memory for full-8, and detailed routing and the ECO stages have not yet been run twice from one input.
+  rebuild-8b) gave the same files through detailed routing; the ECO stages and the finish have not yet been run
+  twice from one input.
 - `make model-timing`, one of the project's own checks, fails on full-8's views: 105 of 111 group comparisons
   pass; the reset input setup at SS, TT and FF lies 9.2, 12.7 and 13.7 ps from the latency that its cause
   predicts, the `dig_` input hold at SS 8.0 ps and the `dig_` and `ul_` output setup at TT 8.4 and 8.1 ps, against
