@@ -494,8 +494,14 @@ clock tree and global route databases are byte-identical to full-8's (the checks
 second ECO round routed at the same time, once by a watch on free memory during full-8's ``--record`` run), and
 was then run again on its own (``make -f flow/flow.mk route``, 54 minutes): its ``5_2_route.odb`` is
 byte-identical to full-8's (sha256 69bad3867861f834), and so is the route stage's content stamp. So two clean
-checkouts of 9be638e in different directories repeat every stage through detailed routing; the ECO stages and
-the finish were not run twice.
+checkouts of 9be638e in different directories repeat every stage through detailed routing. The first ECO
+round's session was then run on rebuild-8b's routed database too: its lists of threshold swaps and of buffers
+(``5_4_eco_swaps.tcl``, ``5_4_eco_buffers.tcl``) are byte-identical to full-8's, and its extraction
+(``5_4_eco.spef``) differs from full-8's in the ``*DATE`` line of the header alone. The routing of those edits
+and the later stages were not run twice in this session. Since every SPEF that the flow writes carries its write
+date, the checksum of ``6_final.spef`` in two release runs will differ even where the content repeats, and so may
+the GDS if its writer stamps the time; the release record's file table does not yet compare them without those
+stamps.
 
 What is left open for release 1.4
 ---------------------------------
