@@ -11,8 +11,9 @@ ir_drop_pct = 3
 [routing]
 top_layer = "M7"
 
-# Each macro is taken at 5 mW for power and static IR drop
+# Each macro is taken at 5 mW for power and static IR drop, at the slow corner (SS, 0.63 V, 100 C) of the targets
 [power]
+corner = "SS"
 macro_mw.fakeram_256x128 = 5.0
 
 # Compute clock, 1.15 GHz
