@@ -203,8 +203,9 @@ the first beat of a step is valid at most 12 cycles after its rotation word is t
 consecutive cycles except for one idle cycle between beats 63 and 64.
 
 The block completes a step of every slot within 1,300 cycles when the partition returns a step's first product
-at most 639 cycles after the step's last digit beat and sends the products without bubbles. Each product bubble in
-a round takes about two cycles off that allowance.
+at most 638 cycles after the step's last digit beat and sends the products without bubbles. The period is L + 662
+cycles for an even latency L and L + 663 for an odd one, so 639 misses by two cycles. Each product bubble in a
+round takes about two cycles off that allowance.
 
 Reset
 -----

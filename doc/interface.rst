@@ -215,8 +215,9 @@ Load
 
 Load word n (0 to 511) of the slot named by ld_slot holds polynomial p = n div 256, word w = n mod 256, which is
 coefficients 4w + i in ld_data[32i+31:32i] for i = 0 to 3. Words are counted per slot, so words of different
-slots may interleave. A load word waits until its slot is idle or loading. A slot is loading from its first word
-and ready after its 512th.
+slots may interleave. A load word waits at the head of the load buffer until its slot is idle or loading, and
+words behind it wait too. A slot is loading from the write of its first word to the store and ready after the
+write of its 512th.
 
 Rotation
 ~~~~~~~~
@@ -236,8 +237,18 @@ Rotation
    * - rot_data[15:14]
      - Reserved, must be 0. If not, the word is executed as if they were 0 and ERROR bit 1 is set
 
-The word at the head of the stream waits until its slot is ready, and words behind it wait too. The slot is
-rotating from the cycle in which the block takes the word.
+The word at the head of the rotation buffer waits until its slot is ready, and words behind it wait too. It
+leaves the buffer to start its step once its slot is ready and the previous rotation has issued its last beat,
+which can be long after the port transfer. The slot is rotating from then on.
+
+Because the store has no spare row, these two head-of-line rules can stop both streams until a reset. For example,
+with slot 0's 512 load words, one word of slot 0's next ciphertext and slot 1's 512 load words on the load stream,
+and the rotation words (slot 0, a = 11), (slot 1, a = 22), (slot 0, a = 33, last), (slot 1, a = 44, last), slot
+1's rotation word waits for slot 1's load words, which wait behind slot 0's next word, which waits until slot 0 is
+idle after its last step, which waits behind slot 1's rotation word. The front end must therefore keep this
+order. It sends the load words of a slot from a reset, or from the slot's last rotation word, until the slot's
+512th load word has been taken, and it sends rotation words only for a slot whose 512 load words have all been
+taken.
 
 Digits
 ~~~~~~
@@ -256,6 +267,9 @@ c_{k+1} = 1, else digit k is u and c_{k+1} = 0. The last carry c_3 is dropped.
 Without contention (store idle, dig_ready high, and no product, load or unload traffic), the first beat of a step
 is valid at most 12 cycles after the transfer of its rotation word. The 128 beats then leave on consecutive
 cycles, except exactly one idle cycle between beat 63 and beat 64, which is the prologue of polynomial 1.
+Between back-to-back steps the port is idle for at least two cycles after beat 127, one in which the next rotation
+word leaves its buffer and one for the prologue of polynomial 0. Update reads and write-backs of other steps
+pause the rotation and add idle cycles anywhere in a step.
 
 Products
 ~~~~~~~~
@@ -285,30 +299,34 @@ Slot states
 
    * - Code
      - State
-     - Left when
+     - Left at
    * - 0
      - idle
-     - The first load word is taken (to loading)
+     - The write of the slot's first load word to the store (to loading)
    * - 1
      - loading
-     - The 512th load word is taken (to ready)
+     - The write of its 512th load word to the store (to ready)
    * - 2
      - ready
-     - A rotation word for the slot is taken (to rotating)
+     - The cycle in which its rotation word leaves the rotation buffer to start the step (to rotating)
    * - 3
      - rotating
-     - The last digit beat is transferred (to awaiting products)
+     - The port transfer of the step's last digit beat (to awaiting products)
    * - 4
      - awaiting products
-     - The first product beat is taken (to updating)
+     - The port transfer of the step's first product beat (to updating)
    * - 5
      - updating
-     - The last write-back is done (to ready, or to unloading if the step was marked last)
+     - The step's last write-back at the macro pins (to ready, or to unloading if the step was marked last)
    * - 6
      - unloading
-     - The 512th unload word is sent (to idle)
+     - The port transfer of the 512th unload word (to idle)
 
-Code 7 never appears.
+A state changes at the clk edge that ends a store event (a load write, or the start of a step), and one cycle
+later after a port transfer or a write-back. None of the events is the port transfer of a load or rotation word,
+since a word can wait in its input buffer. A rotation word leaves its buffer as soon as the previous rotation has
+issued its last beat, while that rotation's last digit beats can still be on their way to the port or held by
+dig_ready, so two slots can show rotating at once. Code 7 never appears.
 
 Register port
 -------------
@@ -316,6 +334,8 @@ Register port
 The port is four-phase on cfg_clk. The host raises reg_req with reg_write, reg_addr and reg_wdata stable and holds
 them until it sees reg_ack = 1. It then lowers reg_req, and the block lowers reg_ack after it sees reg_req low. The
 host raises reg_req again only after it has seen reg_ack = 0. For a read, reg_rdata is valid while reg_ack is 1.
+The host must hold reg_req at 0 while cfg_rst_n is asserted. A request that is still 1 when cfg_rst_n ends is
+started as a new access, so a write held through the reset is applied and acknowledged once after it.
 
 The registers live on the clk side. The access crosses as held buses qualified by synchronized request and
 acknowledge levels, and a read returns the register's value in the clk cycle in which the access is made there.
@@ -416,6 +436,8 @@ Where requests meet
    * - A rotation word for a slot that is not ready
      - It waits at the head of the rotation stream, and later words wait behind it. A word for a slot that is
        never loaded stalls the stream until a reset
+   * - Load and rotation words sent out of the front-end order given under Rotation
+     - Both streams can stop until a reset, as the example there shows
    * - Rotation words for two ready slots
      - One rotation runs at a time, in stream order, and the digit beats of two steps never interleave
    * - Products while no step is outstanding
@@ -443,13 +465,16 @@ Where requests meet
    * - An ERROR bit is set and cleared by a W1C write in the same cycle
      - The set wins, and the bit reads 1 afterwards
    * - An access overlapping rst_n alone
-     - It completes exactly once. If the clk side had not yet been seen to acknowledge, the access is made after
-       the reset, so a write is applied after it and a read returns the value after it. If the cfg_clk side had
-       already sampled the acknowledge, the access completes with the data held before the reset
-   * - An access overlapping cfg_rst_n alone
+     - It completes exactly once, with one acknowledge. Either it is made after the reset, so a write is applied
+       after it and a read returns the value after it, or it was made before the reset, so a write is cleared by
+       the reset and a read returns the value before it. Which of the two occurs is free
+   * - An access overlapping cfg_rst_n alone, with reg_req lowered during the reset
      - It is never acknowledged to the host, and it is made on the clk side once or not at all
-   * - An access overlapping both resets
+   * - An access overlapping both resets, asserted together
      - It is never acknowledged, and the clk-side registers are reset
+   * - An access overlapping both resets, asserted at different times
+     - Each reset acts by its own rule above. With rst_n first, the access can be made when rst_n ends and its
+       acknowledge then be cut by cfg_rst_n, so a write can be applied without an acknowledge
    * - A step in progress at rst_n
      - It is forgotten. Products that the partition still returned after the reset would be taken as the result
        of a new step, so the partition must be reset with rst_n

@@ -62,9 +62,9 @@ the store has no spare row.
 Access schedule
 ---------------
 
-Every access is a group of words in distinct macros. The scheduler issues at most one group of each kind in a
-cycle, and a group is issued only when each of its macros is free in the cycle in which its pins show the access.
-That cycle is called the issue cycle below.
+Every access is a group of words in distinct macros. The scheduler issues one group a cycle, of whichever kind
+the priority below selects, and a group is issued only when each of its macros is free in the cycle in which its
+pins show the access. That cycle is called the issue cycle below.
 
 Rotation
 ~~~~~~~~
@@ -143,8 +143,10 @@ Load and unload
 ~~~~~~~~~~~~~~~
 
 Load word n of a slot (0 to 511) is word n mod 256 of polynomial n div 256 and goes to the macro and row that the
-memory map gives. Load writes one word a cycle and unload reads one word a cycle, each in one macro, only in a
-cycle with no write-back and no other access on that macro.
+memory map gives. Load writes one word a cycle and unload reads one word a cycle, each in one macro. Because the
+scheduler issues one group a cycle, a load write or unload read issues only in a cycle with no update read, no
+rotation beat and no write-back. A load or unload therefore has no progress bound while other slots step, since
+it gets only the cycles that steps leave free.
 
 Pipeline and latency
 --------------------
@@ -227,57 +229,75 @@ key-product latency L = 512, where the partition returns a step's first product 
 digit beat.
 
 With products served first, the four rotations of a round run back to back, and the next round can start only
-after the last slot's product train. The period is therefore P = 4R + D + L + U + W.
+after the last slot's product train. Each rotation issues for 2 × (64 + 1) = 130 cycles, and the scheduler takes
+the next rotation word out of its buffer only in the cycle after the previous rotation's last beat, so one cycle
+between two rotations issues nothing and rotation k of a round starts 131k cycles after the first. Counted from
+the issue of slot 0's prologue, the period is the sum of the intervals in the table below.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Item
+   * - Interval
      - Symbol
      - Cycles
-   * - Rotation of one slot, 2 × (64 + 1)
+   * - Slot 0's prologue to the issue of slot 3's last beat, 3 × 131 + 129
      - R
-     - 130
+     - 522
    * - Issue of the last beat to its transfer at the port
      - D
      - 7
-   * - Product train of one slot
+   * - Last digit beat to the first product beat
+     - L
+     - L
+   * - First to last product beat of slot 3's train of 128
      - U
-     - 128
-   * - Last product to the next rotation issue (input buffer, parity, write distance, first free cycle)
+     - 127
+   * - Last product beat to the issue of slot 0's next prologue: input buffer 2, parity 0 or 1, write distance 3,
+       first free cycle 1
      - W
-     - 7
+     - 6 for even L, 7 for odd L
    * - Period
      - P
-     - L + 662
+     - L + 662 for even L, L + 663 for odd L
+
+The parity wait falls at the start of each product train. The period is always even, so the free-running cycle
+bit has the same value at the start of every round, and whether a train waits depends only on the parity of L.
 
 The throughput model (``model/throughput.py``) runs the priority above cycle by cycle with four slots, the
 two-entry product input buffer and the parity rule. It loads all four slots before the first rotation word, so
-every interval that it counts is in the steady state.
+every interval that it counts is in the steady state. Without bubbles its step_cycles equal the block's at even
+L, and at odd L it gives two cycles fewer (1,300 at L = 639). The cause in the model has not been traced. Its
+search for the largest L therefore reports 639, which the block misses by two cycles.
+
+The first and third rows of the table below are the block's. They come from the bench's workload test (eight
+steps a slot, seed 1) run on the RTL with its key-product latency set to L, once without product bubbles and once
+with a one-cycle gap after beat 0 of every train. Both gave step_cycles 1,174 at L = 512, 1,300 at L = 638 and
+1,302 at L = 639. The second row comes from the throughput model alone (ten steps a slot).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Case (ten steps a slot)
+   * - Case
      - step_cycles at L = 512
      - Largest L for 1,300
    * - No product bubbles
      - 1,174
-     - 639
+     - 638
    * - A one-cycle bubble before a product beat with chance 1/32
-     - 1,210
-     - 602
+     - 1,202 to 1,220
+     - 592
    * - A one-cycle bubble after beat 0 of every train
      - 1,174
-     - 639
+     - 638
 
-At L = 512 the margin is 126 cycles without bubbles. Each bubble costs about two cycles of the round, its own and
-one of parity, because the four trains follow each other. The largest L at which the block meets 1,300 cycles is
-639 without product bubbles, and it drops by about two cycles for every bubble in a round. With the
-reservation table alone and no parity rule, the bubble after beat 0 gives step_cycles 1,675 (run the model with
-``--mutate``).
+The bubble row covers 32 draws of the bubbles (model seeds 1 to 32), because its figures move with the number of
+bubbles in a round. At L = 512 the draws give 1,202 to 1,220, at L = 592 they give 1,282 to 1,300 and at L = 602
+they give 1,292 to 1,310, so 592 is the largest even L at which all 32 draws meet 1,300. No latency holds for
+every possible draw, since the number of bubbles in a round has no bound at this rate. At L = 512 the margin is 126 cycles without bubbles. Each bubble costs about two cycles of the
+round, its own and one of parity, because the four trains follow each other. With the reservation table alone and
+no parity rule, the bubble after beat 0 gives step_cycles 1,675 (run the model with ``--mutate``).
 
 Clocks
 ------
