@@ -5,7 +5,8 @@ The block ``bru`` is the blind-rotation engine of the accelerator, hardened as o
 L-shaped outline. The top level places 32 of them, each beside its key-product partition, with the neighbour's
 twiddle store in the block's notch. What the ports do is specified in :doc:`interface`, and the floorplan and
 clocking are derived in :doc:`specification`. Every measured figure below comes from the release run (release 1.4,
-run full-8), whose record gives its commit.
+run full-8), whose record gives its commit, except the static drop and the power at SS, which come from run
+full-9.
 
 Hand-off views
 --------------
@@ -103,16 +104,20 @@ M8     horizontal  1.6 µm     1.6 µm              21.6 µm      5.4 µm
 M5     vertical    0.12 µm    0.072 µm            5.4 µm       0.3 µm
 =====  ==========  =========  ==================  ===========  ==========
 
-The specification allows a static drop of 3% on each rail. The block's own drop is measured with every M9 pin held
-at the ideal supply and each macro taken at 5 mW, so the drop of your grid up to those pins adds to it. Connect
-every M9 pin, and hold the drop at the block's pins within 3% less the block's own figure on that rail.
+The specification allows a static drop of 3% on each rail at SS (0.63 V, 100 C). The block's own drop is measured
+by sign-off at SS on the final database of run full-9, with every M9 pin held at the ideal supply, the power of the sustained
+workload and each macro taken at 5 mW, so the drop of your grid up to those pins adds to it. Connect every M9 pin,
+and hold the drop at the block's pins at SS within 3% less the block's own figure on that rail.
 
-=====  ===================================  ===================================
-Rail   Block's own drop (the release run)   Left for the top's grid
-=====  ===================================  ===================================
-VDD    1.75% (12.2 mV)                      1.25%
-VSS    1.48% (10.3 mV)                      1.52%
-=====  ===================================  ===================================
+=====  ============================================  ===================================
+Rail   Block's own drop at SS, 0.63 V (run full-9)   Left for the top's grid at SS
+=====  ============================================  ===================================
+VDD    1.81% (11.4 mV)                               1.19% (7.5 mV)
+VSS    1.82% (11.4 mV)                               1.18% (7.4 mV)
+=====  ============================================  ===================================
+
+Run full-9 is a clean-checkout ``make signoff`` of the release flow, whose netlist, views and timing equal the
+release run's (``runs/power_ss.rst``).
 
 Clocks and port budgets
 -----------------------
@@ -280,16 +285,17 @@ so leave it unused.
 Power
 -----
 
-The power below is the sign-off's estimate on the final database of the release run, with the activity of the
-bench's sustained workload (eight steps on every slot with random amounts, key-product latency 512, seed 1) from a
-simulation without cell delays. Each macro is counted at the specification's 5 mW plus its Liberty figure, so the
-macro share is an estimate and not a model of the memory.
+The power below is the sign-off's estimate on the final database, with the activity of the bench's sustained
+workload (eight steps on every slot with random amounts, key-product latency 512, seed 1) from a simulation
+without cell delays. Each macro is counted at the specification's 5 mW plus its Liberty figure, so the macro share
+is an estimate and not a model of the memory. Sign-off measures power and the static drop at SS, and the TT
+column comes from the release run.
 
-===========================================  =======================
-Part                                         Power (the release run)
-===========================================  =======================
-Eight fakeram_256x128 macros                 66.3 mW
-Standard cells and wires                     32.5 mW
-Clock tree, within the line above            8.0 mW
-Total                                        98.8 mW
-===========================================  =======================
+===========================================  ==========================  ==========================
+Part                                         TT, 0.7 V (run full-8)      SS, 0.63 V (run full-9)
+===========================================  ==========================  ==========================
+Eight fakeram_256x128 macros                 66.3 mW                     66.3 mW
+Standard cells and wires                     30.5 mW                     25.4 mW
+Clock network, within the line above         6.48 mW                     5.16 mW
+Total                                        96.8 mW                     91.7 mW
+===========================================  ==========================  ==========================

@@ -359,5 +359,15 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - 0 beyond a stock block's classes
      - 63,898 cells, 9,218.3 um² (7.28% SLVT), 2,699 hold buffers
      - :doc:`recovery`, :doc:`release-1.4`
+   * - full-9, ``make signoff`` from a clean checkout of the release flow in an empty build folder, with sign-off's power and static drop at SS; the netlist, views and figures equal full-8's
+     - 02cd31e
+     - sign-off by ``make signoff`` (SIGNOFF FAIL on ``record`` alone: power at SS against the recorded TT figure; ``rebuilt`` passes), then ``signoff run --record``
+     - +12.4
+     - 0
+     - +2.18 (FF)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - 63,898 cells, 9,218.3 um²; IR drop at SS VDD 1.81%, VSS 1.82%
+     - :doc:`power_ss`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.

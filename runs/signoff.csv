@@ -9,7 +9,7 @@ bru,exceptions,21
 bru,hold_slack_ns,0.002184
 bru,max_delays_ns,2.8695
 bru,period_ns,0.8695
-bru,power_mw,96.7693
+bru,power_mw,91.7142
 bru,setup_slack_ns,0.012423
 bru,step_cycles_at_16_lanes,1182
 bru,synth_cells,56869

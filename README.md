@@ -30,14 +30,17 @@ each stage's run time and peak memory, and the checksums of every stage's databa
 Its own sign-off ended `SIGNOFF FAIL bru (not signed off): 28 passed; failed: rebuilt, record`, every other
 check passing, since the committed views and record were still release 1.3's. With full-8's views in `views/`,
 `signoff run signoff/bru.toml --record` on the same build ends **SIGNOFF PASS** for `bru` in func and shift at
-SS, TT and FF, with `signoff/pending` empty (`runs/signoff.csv`). The LEF abstract, the Liberty views at SS, TT
+SS, TT and FF, with `signoff/pending` empty (`runs/release-1.4.rst`). The LEF abstract, the Liberty views at SS, TT
 and FF and the hand-off SDCs of each mode and corner are committed in `views/`; the netlist, GDS, SPEF and
 database are build outputs.
 
-The release is not complete: its second clean-checkout `make signoff` of the release commit, which must end
-SIGNOFF PASS with `rebuilt` passing, and `signoff run --release` have not been run. A second build of 9be638e in
-another directory (rebuild-8b) gave byte-identical databases through detailed routing; whether the ECO stages
-repeat is not yet shown (`runs/recovery.rst`).
+A second clean-checkout `make signoff` of the release flow, run full-9 at 02cd31e (which changes no flow
+input, only documents, views, the record tool and the locked limits), gave full-8's netlist byte for byte, the
+same sign-off figures, and views equal to the committed ones (`rebuilt` passes). Its own verdict was
+`SIGNOFF FAIL bru (not signed off): 29 passed; failed: record`, because the locked limits had moved sign-off's
+power corner to SS and the record still held the TT power. `signoff run --record` on its build ended
+**SIGNOFF PASS** and wrote the SS figures into `runs/signoff.csv` (`runs/power_ss.rst`). Its final database, GDS
+and SPEF differ from full-8's recorded checksums, which was not traced.
 
 Release 1.4 rebuilds the frozen RTL with a flow that repeats and a clock tree with fewer hold buffers and less
 power (`runs/recovery.rst`):
@@ -86,7 +89,9 @@ full-4h, SIGNOFF PASS) was built in a copy of full-4's build rather than from a 
 ## Targets and results
 
 Figures come from the release run full-8, the clean-checkout `make signoff` of 9be638e (`runs/release-1.4.rst`,
-`runs/recovery.rst`), with sign-off's own extraction, at SS (0.63 V, 100 C) in func mode unless marked. The last
+`runs/recovery.rst`), with sign-off's own extraction, at SS (0.63 V, 100 C) in func mode unless marked. The
+static drop and the power at SS come from run full-9, a clean-checkout `make signoff` of the same flow at
+02cd31e whose netlist, views and timing equal full-8's (`runs/power_ss.rst`). The last
 column gives release 1.3's run full-6 (`runs/signoff.rst`, `runs/closure.rst`).
 
 | Target | Specification | Release 1.4 (full-8) | Release 1.3 (full-6) |
@@ -102,8 +107,8 @@ column gives release 1.3's run full-6 (`runs/signoff.rst`, `runs/closure.rst`).
 | SLVT share | at most 32% of cells | 7.28% (4,651 of 63,898) | 5.54% (3,931 of 70,952) |
 | Global-route overflow | zero, also over the rotator and crossbar | 0 on every layer, and 0 over the rotator and crossbar (`runs/congestion_rotator.png`) | 0 |
 | Worst slack of each rotator stage | kept from the final run | X +20.0, L +35.4, R +14.1, D +12.4, O +26.6 ps | X +13.1, L +19.5, R +19.6, D +25.0, O +32.3 ps |
-| Static IR drop | within 3% per rail, each macro at 5 mW | VDD 1.75% (12.2 mV), VSS 1.48% (10.3 mV), fed at the block's M9 pins | VDD 1.98%, VSS 1.48% |
-| Power on the sustained workload, TT | no bound in the specification; release 1.4's targets: standard cells at most 30.9 mW, clock network below 8.0 mW | 96.8 mW in all, 66.3 mW of it in the macros; standard cells 30.5 mW (13.42 sequential, 10.57 combinational, 6.48 clock network; 1.14 mW leakage in all) | 98.8 mW; standard cells 32.5 mW, clock network 8.05 mW |
+| Static IR drop | within 3% per rail at SS, each macro at 5 mW | at SS, 0.63 V (run full-9): VDD 1.81% (11.4 mV), VSS 1.82% (11.4 mV), fed at the block's M9 pins; at TT, 0.7 V (full-8): VDD 1.75%, VSS 1.48% | at TT, 0.7 V: VDD 1.98%, VSS 1.48% |
+| Power on the sustained workload, TT | no bound in the specification; release 1.4's targets: standard cells at most 30.9 mW, clock network below 8.0 mW | at TT: 96.8 mW in all, 66.3 mW of it in the macros; standard cells 30.5 mW (13.42 sequential, 10.57 combinational, 6.48 clock network; 1.14 mW leakage in all). At SS, 0.63 V (run full-9): 91.7 mW, standard cells 25.4 mW, clock network 5.16 mW | at TT: 98.8 mW; standard cells 32.5 mW, clock network 8.05 mW |
 | Clock-pin slew | at most 60 ps at TT | 53.9 ps at worst, 0 of 11,876 pins over | 53.2 ps |
 | Port register clock arrival | within 5% of the period (43.5 ps) of the mean | 22.7 ps at SS, 15.7 ps at TT, 13.0 ps at FF, 0 of 1,917 over | 38.8 ps at SS, 29.7 at TT, 28.2 at FF |
 | Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7 (676 mm of wire, 690,524 vias, no router violation); M8 and M9 carry the supply mesh only | 658 mm, 711,575 vias |
@@ -129,14 +134,13 @@ every check: setup and hold in both modes at SS, TT and FF, slew and capacitance
 register clock arrival, port buffers, DRC, LVS, IR drop, power, equivalence, crossings and the rebuilt views. How
 each class of full-2's misses was closed is in `runs/closure.rst`.
 
-Open: nothing is in `signoff/pending`. Release 1.4 is not complete (its second clean-checkout run and
-`signoff run --release` are still to come). These weaknesses and misses are listed:
+Open: nothing is in `signoff/pending`. These weaknesses and misses are listed:
 
-- The second clean-checkout `make signoff` of the release commit has not been run, so it is not shown that a
-  new user's build gives release 1.4's views. Two builds of 9be638e in different directories (full-8 and
-  rebuild-8b) gave the same files through detailed routing; the ECO stages and the finish have not yet been run
-  twice from one input.
-- `make model-timing`, one of the project's own checks, fails on full-8's views: 105 of 111 group comparisons
+- No clean-checkout `make signoff` has yet ended SIGNOFF PASS by itself: full-8 failed on release 1.3's views and
+  record, and full-9 on the record's TT power. Full-9 rebuilt full-8's netlist and views, but its `5_route.odb`,
+  `6_final.odb`, GDS and SPEF differ from full-8's recorded checksums (the SPEF at least in its write date), and
+  full-8's files are gone, so the difference was not traced.
+- `make model-timing`, one of the project's own checks, fails on full-8's views and on full-9's: 105 of 111 group comparisons
   pass; the reset input setup at SS, TT and FF lies 9.2, 12.7 and 13.7 ps from the latency that its cause
   predicts, the `dig_` input hold at SS 8.0 ps and the `dig_` and `ul_` output setup at TT 8.4 and 8.1 ps, against
   a tolerance of 8 ps (full-6: 111 of 111; full-7: 110 of 111). The reset synchronizer's leaf gets a clock branch
