@@ -50,3 +50,9 @@ project's own ``make model-timing`` gave 105 of 111, the same six misses as full
 
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS bru: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``signoff run signoff/bru.toml --release`` on the same build, with that record committed
+(``build/signoff_release/bru``)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bru: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -39,7 +39,8 @@ input, only documents, views, the record tool and the locked limits), gave full-
 same sign-off figures, and views equal to the committed ones (`rebuilt` passes). Its own verdict was
 `SIGNOFF FAIL bru (not signed off): 29 passed; failed: record`, because the locked limits had moved sign-off's
 power corner to SS and the record still held the TT power. `signoff run --record` on its build ended
-**SIGNOFF PASS** and wrote the SS figures into `runs/signoff.csv` (`runs/power_ss.rst`). Its final database, GDS
+**SIGNOFF PASS** and wrote the SS figures into `runs/signoff.csv`, and `signoff run --release` on it then ended
+`SIGNOFF PASS bru: 30 passed` with the record compared (`runs/power_ss.rst`). Its final database, GDS
 and SPEF differ from full-8's recorded checksums, which was not traced.
 
 Release 1.4 rebuilds the frozen RTL with a flow that repeats and a clock tree with fewer hold buffers and less
