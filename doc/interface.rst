@@ -267,9 +267,13 @@ c_{k+1} = 1, else digit k is u and c_{k+1} = 0. The last carry c_3 is dropped.
 Without contention (store idle, dig_ready high, and no product, load or unload traffic), the first beat of a step
 is valid at most 12 cycles after the transfer of its rotation word. The 128 beats then leave on consecutive
 cycles, except exactly one idle cycle between beat 63 and beat 64, which is the prologue of polynomial 1.
-Between back-to-back steps the port is idle for at least two cycles after beat 127, one in which the next rotation
-word leaves its buffer and one for the prologue of polynomial 0. Update reads and write-backs of other steps
-pause the rotation and add idle cycles anywhere in a step.
+While dig_ready stays high, back-to-back steps are separated by two idle cycles after beat 127, one in which the
+next rotation word leaves its buffer and one for the prologue of polynomial 0. These cycles, like the prologue of
+polynomial 1, carry no beat but take their place at issue, and a beat issues only while the four-entry digit buffer
+holds at most one beat. They therefore show at the port only when earlier beats are not waiting in that buffer.
+After dig_ready has been low, the next step's beat 0 can follow beat 127 on the next cycle, so the gap between
+steps is free. Update reads and write-backs of other steps pause the rotation and add idle cycles anywhere in a
+step.
 
 Products
 ~~~~~~~~
