@@ -369,5 +369,15 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - 0 beyond a stock block's classes
      - 63,898 cells, 9,218.3 um²; IR drop at SS VDD 1.81%, VSS 1.82%
      - :doc:`power_ss`
+   * - full-10, ``make signoff`` from a clean checkout of the same flow in an empty build folder; files equal full-9's in content
+     - 44843cc
+     - sign-off by ``make signoff`` alone: SIGNOFF PASS, 30 passed with ``rebuilt`` and ``record``; own check model-timing 105 of 111
+     - +12.4
+     - 0
+     - +2.18 (FF)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - 63,898 cells, 9,218.3 um²; 91.7 mW at SS
+     - :doc:`repeat`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.

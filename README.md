@@ -40,8 +40,15 @@ same sign-off figures, and views equal to the committed ones (`rebuilt` passes).
 `SIGNOFF FAIL bru (not signed off): 29 passed; failed: record`, because the locked limits had moved sign-off's
 power corner to SS and the record still held the TT power. `signoff run --record` on its build ended
 **SIGNOFF PASS** and wrote the SS figures into `runs/signoff.csv`, and `signoff run --release` on it then ended
-`SIGNOFF PASS bru: 30 passed` with the record compared (`runs/power_ss.rst`). Its final database, GDS
-and SPEF differ from full-8's recorded checksums, which was not traced.
+`SIGNOFF PASS bru: 30 passed` with the record compared (`runs/power_ss.rst`).
+
+A third, run full-10 at 44843cc (the same flow inputs), is the first clean-checkout `make signoff` whose own
+sign-off ended **SIGNOFF PASS** (`bru: 30 passed`, `rebuilt` and `record` included) with no later run
+(`runs/repeat.rst`). The target still exits non-zero, since the own check `make model-timing` keeps its six
+listed misses. Its files equal full-9's in content through the final database: byte for byte through
+`5_2_route.odb` and for the netlist, LEF and Liberty views; the ECO rounds' routed databases, `6_final.odb` and
+the GDS differ in bytes but not in instances, places, masters or routed wires (`flow/dump_content.py`) or in
+geometry (`flow/compare_gds.py`), and the SPEFs differ in their write date alone.
 
 Release 1.4 rebuilds the frozen RTL with a flow that repeats and a clock tree with fewer hold buffers and less
 power (`runs/recovery.rst`):
@@ -137,11 +144,12 @@ each class of full-2's misses was closed is in `runs/closure.rst`.
 
 Open: nothing is in `signoff/pending`. These weaknesses and misses are listed:
 
-- No clean-checkout `make signoff` has yet ended SIGNOFF PASS by itself: full-8 failed on release 1.3's views and
-  record, and full-9 on the record's TT power. Full-9 rebuilt full-8's netlist and views, but its `5_route.odb`,
-  `6_final.odb`, GDS and SPEF differ from full-8's recorded checksums (the SPEF at least in its write date), and
-  full-8's files are gone, so the difference was not traced.
-- `make model-timing`, one of the project's own checks, fails on full-8's views and on full-9's: 105 of 111 group comparisons
+- `make signoff` from a clean checkout exits non-zero even when sign-off passes (full-10), because of the
+  model-timing misses below. Full-8's recorded checksums of `5_route.odb`, `6_final.odb`, GDS and SPEF differ from
+  full-9's and full-10's, and full-8's files are gone, so that difference was not compared by content. Where the
+  bytes of the ECO rounds' and final databases differ between full-9 and full-10 was not traced; the record's
+  `5_route.odb` checksum is taken after the ECO rounds have written over that file.
+- `make model-timing`, one of the project's own checks, fails on full-8's, full-9's and full-10's views: 105 of 111 group comparisons
   pass; the reset input setup at SS, TT and FF lies 9.2, 12.7 and 13.7 ps from the latency that its cause
   predicts, the `dig_` input hold at SS 8.0 ps and the `dig_` and `ul_` output setup at TT 8.4 and 8.1 ps, against
   a tolerance of 8 ps (full-6: 111 of 111; full-7: 110 of 111). The reset synchronizer's leaf gets a clock branch
