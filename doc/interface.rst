@@ -248,7 +248,9 @@ and the rotation words (slot 0, a = 11), (slot 1, a = 22), (slot 0, a = 33, last
 idle after its last step, which waits behind slot 1's rotation word. The front end must therefore keep this
 order. It sends the load words of a slot from a reset, or from the slot's last rotation word, until the slot's
 512th load word has been taken, and it sends rotation words only for a slot whose 512 load words have all been
-taken.
+taken. A rotation word still valid when rst_n ends is taken after the reset, for a slot that the reset has made
+idle, so the front end then sends that slot's 512 load words before any load word that follows another slot's
+last rotation word.
 
 Digits
 ~~~~~~
