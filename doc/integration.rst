@@ -181,6 +181,10 @@ These properties of the views show in the check and have to be covered at the to
 
 - ``write_timing_model`` leaves out on-chip variation, so the setup and hold arcs of the inputs are nominal. The
   top's derates reach the clock-to-output arcs only.
+- The views time each input from an ideal edge at the port, without the driver that ``bru_func.sdc`` assumes, so
+  an input with a long port net reads its first buffer faster than flat timing does (9.2 ps for ``rst_n`` at SS),
+  optimistic for setup and pessimistic for hold. The clock-to-output tables lie 6 to 9 ps above the same paths
+  timed flat (``runs/model_timing.rst``).
 - Each output has one clock-to-output table, from its latest path, which the top also reads for hold. Hold at the
   outputs therefore reads optimistic, most of all on the valid and ready outputs.
 - The bound on the reset synchronizer inputs leaves out the clock latency, which a setup arc always holds. The top

@@ -210,6 +210,45 @@ signoff`` ran passes 105 of 111 group comparisons and fails six::
 
 The reset group now misses at every corner. In full-8 the ECO gave the reset synchronizer's leaf a clock branch
 of its own, which clocks its two stages 58.7 ps earlier at SS than the tree did, and the latency prediction counts
-the first stage's latency from the load of the clock port's net; whether the branch is what moves the prediction
-was not checked. The three other misses lie 0.1 to 0.4 ps past the tolerance. The check and its tolerances stay as
+the first stage's latency from the load of the clock port's net. The branch is not what moves the group (next
+section). The three other misses lie 0.1 to 0.4 ps past the tolerance. The check and its tolerances stay as
 they are, and these six stay listed as misses in the README.
+
+Causes of the six misses, measured on a build without the ECO rounds
+--------------------------------------------------------------------
+
+A clean-checkout ``make signoff`` of 499b24e (run full-11, 8 threads) was started; before its ECO rounds ended,
+its build was copied after detailed route, and ``finish`` and ``views`` were run on that copy with the ECO
+rounds left out (4 threads), then ``make model-timing`` on its results. Every figure in this section comes from
+that copy, which is not the release layout; full-11 itself did not reach its own checks in this session. The
+check failed five groups there::
+
+    FAIL: dig_ input hold at slow: model 89.4, flat 73.7, difference +15.7 ps, expected +23.8 (derate), off by -8.0, tolerance 8 ps
+    FAIL: reset input setup at fast: model 823.3, flat 587.1, difference +236.2 ps, expected +224.4 (latency), off by +11.9, tolerance 8 ps
+    FAIL: dig_ output setup at typ: model 185.6, flat 194.0, difference -8.4 ps, expected +0.0 (offset), off by -8.4, tolerance 8 ps
+    FAIL: ul_ output setup at typ: model 121.1, flat 129.2, difference -8.1 ps, expected +0.0 (offset), off by -8.1, tolerance 8 ps
+    FAIL: reset input setup at typ: model 802.3, flat 519.5, difference +282.8 ps, expected +272.3 (latency), off by +10.5, tolerance 8 ps
+
+The reset group misses without the ECO's clock branch for the reset synchronizer, so that branch is not its
+cause. The latency that the check predicts for ``rst_n`` at SS, 351.3 ps from the latest load of the clock port's
+net, agrees within 0.3 ps with the latency that ``bru_slow.lib`` holds (its fall setup arc of -286.7 ps against a
+data path of 41.4 ps and a setup time of 22.9 ps, timed with the model's constraints). The difference lies in the
+data path. ``write_timing_model`` times the block with the ports' driving cells left out, so each input starts
+from an ideal edge: at SS the input buffer of ``rst_n`` sees 14.8 ps of slew instead of the 51.7 ps that the
+constraints' BUFx2 gives at the end of the routed port net, and is 9.2 ps faster; the top's BUFx2 drives the
+model's lumped 9.19 fF in 20.6 ps where flat timing gives 23.2 ps to the routed net. The reset arcs read
+optimistic by that much, and the dig\_ input hold arc (dig_ready, 13.4 fF of port net) pessimistic for the same
+reason.
+
+The outputs read pessimistic for another reason. The clock-to-output table of ``dig_valid`` at SS, 710.3 ps at
+the port's 4.48 fF, lies 8.5 ps above the same netlist timed with the model's constraints and no derates
+(701.8 ps), and a model written again in that session gave the same table, so the offset comes from
+``write_timing_model`` itself; its cause was not found. At TT the table is 6.4 ps above, and the top's BUFx4
+reaches the model's clock pin 7.4 ps sooner than flat timing reaches the first load of the routed clock net.
+
+A trial model written with the constraints' driver slews set on every data input (``set_input_transition`` from
+the func session's port slews, clock ports left ideal) failed three groups instead of five on the same copy: the
+reset group passed at every corner (-5.8, +6.5 and +2.4 ps from the prediction) and the dig\_ input hold at SS
+(+4.6 ps), but the dig\_ input setup at SS moved to -8.2 ps (dig_ready's 88 ps rise slew) and the output setup at
+TT stayed at -8.8 and -8.2 ps. The views were not changed, since the trial meets neither the outputs nor the new
+input miss, and no full run was made with it. The probes are not part of the project.

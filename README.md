@@ -152,9 +152,14 @@ Open: nothing is in `signoff/pending`. These weaknesses and misses are listed:
 - `make model-timing`, one of the project's own checks, fails on full-8's, full-9's and full-10's views: 105 of 111 group comparisons
   pass; the reset input setup at SS, TT and FF lies 9.2, 12.7 and 13.7 ps from the latency that its cause
   predicts, the `dig_` input hold at SS 8.0 ps and the `dig_` and `ul_` output setup at TT 8.4 and 8.1 ps, against
-  a tolerance of 8 ps (full-6: 111 of 111; full-7: 110 of 111). The reset synchronizer's leaf gets a clock branch
-  of its own in the ECO, 58.7 ps earlier than the tree had it, which is the likely cause of the reset groups but
-  is not shown. The tolerances are stated rules rather than derived ones.
+  a tolerance of 8 ps (full-6: 111 of 111; full-7: 110 of 111). These stay misses: the views were not changed and no
+  limit was eased. On a copy of a 499b24e build finished without its ECO rounds, the reset groups still miss, so the
+  ECO's clock branch is not their cause; the model's inputs are timed from an ideal edge without the constraints'
+  drivers (the rst_n input buffer runs 9.2 ps faster at SS), and the clock-to-output tables lie 6 to 9 ps above the
+  same paths timed flat, from `write_timing_model` itself for a reason not found (`runs/model_timing.rst`). A model
+  with the drivers' slews on the data inputs met the reset and input hold groups there but not the outputs, and
+  missed the `dig_` input setup at SS by 0.2 ps; it was not taken. The tolerances are stated rules rather than
+  derived ones.
 - The ECO's clock edits are timed with estimated wires. In full-8 the first round's clock slew buffers moved 576
   clock pins by more than 5 ps once routed, one launch register 45.2 ps later, and the second round's session
   read setup -18.6 ps at SS and hold -11.2 ps at FF before its 411 threshold swaps, 12 useful-skew buffers and 13
