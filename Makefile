@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/bru.toml
 
 -include flow/flow.mk
 
-.PHONY: help ci test unit model-test xcheck bench mutants model ci-place scan-shift model-timing signoff release-record
+.PHONY: signoff-packages help ci test unit model-test xcheck bench mutants model ci-place scan-shift model-timing signoff release-record
 
 help:
 	@echo "make ci          what CI runs: unit and model tests, bench, coverage and mutants, flow to placement with its checks, clock tree, scan shift"
@@ -39,6 +39,7 @@ mutants:
 
 # Model checking of the slot scheduler
 model:
+	bash flow/packages.sh rumur rumur
 	bash model/murphi/run.sh
 
 # Flow through placement with its checks and the early sign-off, then the clock tree
@@ -61,7 +62,11 @@ ci: test mutants ci-place scan-shift
 # Every own check runs even when an earlier one fails, and the target fails if any did.
 FINAL_DB := build/flow/results/asap7/bru/base/6_final.odb
 
-signoff: finish
+# The figures draw the congestion map under a virtual display, so its package is installed before the flow starts.
+signoff-packages:
+	$(GUI_PACKAGES)
+
+signoff: signoff-packages finish
 	status=0; \
 	$(MAKE) --no-print-directory views FLOW_START=views || status=1; \
 	bash tests/xcheck/run.sh || status=1; \

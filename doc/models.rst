@@ -12,8 +12,8 @@ made in the models too.
 Running the models
 ------------------
 
-``make model`` runs ``model/murphi/run.sh``, which is not part of CI. It needs ``rumur`` (Debian package rumur) and
-a C compiler. For every run the script writes the configured model, the generated verifier and its log to
+``make model`` runs ``model/murphi/run.sh``, which is not part of CI. It needs ``rumur`` (Debian package rumur),
+which ``make model`` installs where it is missing (``flow/packages.sh``), and a C compiler. For every run the script writes the configured model, the generated verifier and its log to
 ``build/model/<run>/``, compiles the verifier with ``cc -O2 -mcx16`` and runs it on 4 threads with a limit of
 300 s. It prints one verdict a run and exits with status 1 if a model fails, times out or cannot be built, or if
 a bad variant is not caught. ``MODEL_TIME_LIMIT`` sets another limit in seconds.

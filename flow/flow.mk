@@ -20,6 +20,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" BRU_RTL="$(FLOW_RTL)"
 STAGE = $(FLOW_DIR)/stage.sh $(FLOW_STAMPS)
 
+# The pictures and the figures draw in the OpenROAD GUI under a virtual display, from Debian's xvfb,
+# which flow/packages.sh installs where it is missing.
+GUI_PACKAGES = bash $(FLOW_DIR)/packages.sh xvfb xvfb-run
+
 # Time a step that ORFS's run target starts, in the same line that its own steps end their logs with
 TIMED = /usr/bin/time -a -o $(FLOW_BUILD)/logs/asap7/bru/base/$(1).log \
   -f "Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB."
@@ -64,6 +68,7 @@ place: floorplan
 	  && $(ORFS) do-3_place do-3_place.sdc'
 
 images: place
+	$(GUI_PACKAGES)
 	xvfb-run -a -s "-screen 0 1400x1400x24" $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/images.tcl OR_ARGS=-gui \
 	  RUN_LOG_NAME_STEM=3_place_images
 
@@ -202,11 +207,13 @@ stage_report:
 	done
 
 route_images:
+	$(GUI_PACKAGES)
 	xvfb-run -a -s "-screen 0 1400x1400x24" $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/images_route.tcl OR_ARGS=-gui \
 	  BRU_STAGE=$(FLOW_REPORT_STAGE) \
 	  RUN_LOG_NAME_STEM=5_1_grt_images
 
 final_images:
+	$(GUI_PACKAGES)
 	xvfb-run -a -s "-screen 0 1400x1400x24" $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/images_final.tcl OR_ARGS=-gui \
 	  RUN_LOG_NAME_STEM=6_final_images
 
@@ -217,6 +224,7 @@ FLOW_FIGURES_STAGE ?= 6_final
 .PHONY: figures
 
 figures:
+	$(GUI_PACKAGES)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_figures.tcl RUN_LOG_NAME_STEM=figures \
 	  BRU_FIGURES_DB=$(FLOW_RESULTS)/$(FLOW_FIGURES_STAGE).odb BRU_FIGURES_DIR=$(FLOW_BUILD)/figures
 
@@ -282,5 +290,6 @@ clock_report:
 .PHONY: unit_images
 
 unit_images:
+	$(GUI_PACKAGES)
 	xvfb-run -a -s "-screen 0 1400x1400x24" $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/images_units.tcl OR_ARGS=-gui \
 	  BRU_RUN="$(BRU_RUN)" RUN_LOG_NAME_STEM=6_final_units

@@ -184,8 +184,9 @@ Open: nothing is in `signoff/pending`. These weaknesses and misses are listed:
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), and
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3
-with pytest. `make model` also needs Debian's `rumur`, and `make signoff` and the picture targets need Debian's
-`xvfb`, because `make signoff` draws the congestion heat map under a virtual display. The ASAP7 platform is
+with pytest. `make model` also needs Debian's `rumur`, and `make signoff`, `make figures` and the picture targets
+need Debian's `xvfb`, because they draw in the OpenROAD GUI under a virtual display; each of these targets installs
+its package with `apt-get` where it is missing (`flow/packages.sh`, as root or through sudo). The ASAP7 platform is
 used where the flow installs it. Where `signoff` cannot serve the design, a row in `signoff/pending` whose reason
 starts with `tool:` says so; there is none at present.
 
