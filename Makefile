@@ -25,7 +25,7 @@ unit:
 	bash tests/run_unit.sh
 
 model-test:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_timing_model.py
 
 xcheck:
 	bash tests/xcheck/run.sh

@@ -103,8 +103,8 @@ FLOW_ECO3_INPUTS = $(FLOW_STAMPS)/eco2.sha256 $(FLOW_DIR)/eco_hold.tcl $(FLOW_DI
   $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco3.sha256 $(FLOW_DIR)/pre_final_report.tcl \
   $(FLOW_DIR)/post_final_report.tcl $(FLOW_DIR)/stage_reports.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config.mk
-FLOW_VIEWS_INPUTS = $(FLOW_STAMPS)/finish.sha256 $(FLOW_DIR)/timing_model.tcl $(FLOW_DIR)/constraints/bru_func.sdc \
-  $(FLOW_DIR)/config.mk
+FLOW_VIEWS_INPUTS = $(FLOW_STAMPS)/finish.sha256 $(FLOW_DIR)/timing_model.tcl $(FLOW_DIR)/timing_model.py \
+  $(FLOW_DIR)/constraints/bru_func.sdc $(FLOW_DIR)/config.mk
 
 .PHONY: cts global_route route eco eco2 eco3 finish views
 

@@ -214,14 +214,13 @@ the first stage's latency from the load of the clock port's net. The branch is n
 section). The three other misses lie 0.1 to 0.4 ps past the tolerance. The check and its tolerances stay as
 they are, and these six stay listed as misses in the README.
 
-Causes of the six misses, measured on a build without the ECO rounds
---------------------------------------------------------------------
+Causes of the six misses, and the model that meets them
+--------------------------------------------------------
 
-A clean-checkout ``make signoff`` of 499b24e (run full-11, 8 threads) was started; before its ECO rounds ended,
-its build was copied after detailed route, and ``finish`` and ``views`` were run on that copy with the ECO
-rounds left out (4 threads), then ``make model-timing`` on its results. Every figure in this section comes from
-that copy, which is not the release layout; full-11 itself did not reach its own checks in this session. The
-check failed five groups there::
+A clean-checkout ``make signoff`` of 499b24e (run full-11, 8 threads) was started and stopped in ``finish``; its
+build was copied after detailed route, and ``finish`` and ``views`` were run on that copy without the ECO rounds
+(4 threads). Every figure in this section comes from that copy, which is not the release layout. With the views as
+``flow/timing_model.tcl`` then wrote them, ``make model-timing`` failed five groups there::
 
     FAIL: dig_ input hold at slow: model 89.4, flat 73.7, difference +15.7 ps, expected +23.8 (derate), off by -8.0, tolerance 8 ps
     FAIL: reset input setup at fast: model 823.3, flat 587.1, difference +236.2 ps, expected +224.4 (latency), off by +11.9, tolerance 8 ps
@@ -231,24 +230,69 @@ check failed five groups there::
 
 The reset group misses without the ECO's clock branch for the reset synchronizer, so that branch is not its
 cause. The latency that the check predicts for ``rst_n`` at SS, 351.3 ps from the latest load of the clock port's
-net, agrees within 0.3 ps with the latency that ``bru_slow.lib`` holds (its fall setup arc of -286.7 ps against a
-data path of 41.4 ps and a setup time of 22.9 ps, timed with the model's constraints). The difference lies in the
-data path. ``write_timing_model`` times the block with the ports' driving cells left out, so each input starts
-from an ideal edge: at SS the input buffer of ``rst_n`` sees 14.8 ps of slew instead of the 51.7 ps that the
-constraints' BUFx2 gives at the end of the routed port net, and is 9.2 ps faster; the top's BUFx2 drives the
-model's lumped 9.19 fF in 20.6 ps where flat timing gives 23.2 ps to the routed net. The reset arcs read
-optimistic by that much, and the dig\_ input hold arc (dig_ready, 13.4 fF of port net) pessimistic for the same
-reason.
+net, agrees within 0.3 ps with the latency that ``bru_slow.lib`` held. The difference lay in the data path: the
+views were written with the ports' driving cells left out, so each input started from an ideal edge. At SS the
+input buffer of ``rst_n`` saw 14.8 ps of slew instead of the 51.7 ps that the constraints' BUFx2 gives at the end
+of the routed port net, and was 9.2 ps faster. The reset arcs read optimistic by that much, and the dig\_ input
+hold arc (dig_ready, 13.4 fF of port net) pessimistic.
 
-The outputs read pessimistic for another reason. The clock-to-output table of ``dig_valid`` at SS, 710.3 ps at
-the port's 4.48 fF, lies 8.5 ps above the same netlist timed with the model's constraints and no derates
-(701.8 ps), and a model written again in that session gave the same table, so the offset comes from
-``write_timing_model`` itself; its cause was not found. At TT the table is 6.4 ps above, and the top's BUFx4
-reaches the model's clock pin 7.4 ps sooner than flat timing reaches the first load of the routed clock net.
+The outputs read pessimistic for another reason. The clock-to-output table of ``dig_valid`` at SS gave 710.3 ps
+at the port's 4.48 fF, 8.5 ps above the same netlist timed with the model's constraints and no derates
+(701.8 ps). Probes of ``write_timing_model`` on the copy (SS, each a model written by hand into a folder of its
+own) found the cause:
 
-A trial model written with the constraints' driver slews set on every data input (``set_input_transition`` from
-the func session's port slews, clock ports left ideal) failed three groups instead of five on the same copy: the
-reset group passed at every corner (-5.8, +6.5 and +2.4 ps from the prediction) and the dig\_ input hold at SS
-(+4.6 ps), but the dig\_ input setup at SS moved to -8.2 ps (dig_ready's 88 ps rise slew) and the output setup at
-TT stayed at -8.8 and -8.2 ps. The views were not changed, since the trial meets neither the outputs nor the new
-input miss, and no full run was made with it. The probes are not part of the project.
+- Written without the constraints' derates, the model was byte for byte the same: the writer leaves derates out
+  by itself.
+- Written without ``set_load 4`` on the outputs, every value of each output's tables moved by one amount:
+  ``dig_valid`` by -8.72 ps and ``scan_out[10]`` by -21.2 ps. The writer takes the session's arrival at the port,
+  which holds the external load, and places it at the index of the pin's own capacitance (the table of
+  ``dig_valid`` at 0.48 fF gave the session's arrival, 702.3 ps, within 0.01 ps); the top then adds its load
+  again through the index. ``scan_out[10]`` shows why leaving the load out is no cure: its 48.2 fF of port net
+  runs 270 um from its buffer, and the 4 fF at the far end adds 21 ps of wire delay that the table's driver slope
+  cannot give. The model written without the loads failed the scan\_ output setup by +20.4, +15.9 and +16.5 ps
+  (SS, FF, TT), optimistic.
+
+The model that ``flow/timing_model.tcl`` now writes differs from the old one in three ways, each from one of these
+causes (the header of the script gives them):
+
+1. The constraints' ``set_driving_cell`` commands are recorded instead of set, as before, but each data input is
+   now timed from the transition that its driving cell gives into the model's pin capacitance as a lumped load,
+   the transition that the top gives the pin with the same cell (``flow/timing_model.py slews``, from the kit's
+   Liberty at an input transition of 0; 42.68 ps fall for ``rst_n`` at SS, as OpenSTA gave for the top).
+2. The clock inputs stay at an ideal edge.
+3. Each clock-to-output table is moved so that, at the port net's total capacitance (the pin's own and the
+   external load), it gives the session's latest arrival without derates (``flow/timing_model.py calibrate``).
+   At SS the tables moved by -11.87 to -1.22 ps, at TT by -7.69 to -0.93 ps and at FF by -5.45 to -0.73 ps.
+
+Models tried on the copy before this one, with the check's result:
+
+=====================================================================  =======  ==============================================
+Model                                                                  Passed   Misses (off by, ps)
+=====================================================================  =======  ==============================================
+as written before (ideal inputs, tables as written)                    106/111  reset TT +10.5, FF +11.9; dig\_ input hold SS
+                                                                                -8.0; dig\_, ul\_ output setup TT -8.4, -8.1
+data inputs at the func session's port slews (flat driver into the     108/111  dig\_ input setup SS -8.2; dig\_, ul\_ output
+routed net), tables as written                                                  setup TT -8.8, -8.2
+no external load in the session, ideal inputs                          101/111  reset TT +10.5, FF +11.9; dig\_ input hold SS
+                                                                                -8.0; rot\_ output setup SS +8.1; scan\_ and
+                                                                                clk output setup SS +20.4, FF +15.9, TT +16.5
+no external load, data inputs at the port slews                        104/111  dig\_ input setup SS -8.2; scan\_ and clk output
+                                                                                setup at the three corners
+no external load, data inputs at the lumped driver transitions         104/111  rot\_ output setup SS +8.1; scan\_ and clk
+                                                                                output setup at the three corners
+lumped driver transitions on data and clock inputs, tables moved        89/111  output setup SS -9.3, TT -8.3; input hold SS
+                                                                                -8.4 to -9.1; reset TT +9.4, FF +10.5
+lumped driver transitions on data inputs, tables moved (the model now  111/111
+written)
+=====================================================================  =======  ==============================================
+
+With the clock inputs at the lumped driver's transition too, the top's clock pin would take that transition into
+the block's tree as well as the driver's own delay into the lumped pin capacitance (26.3 ps at SS, against the
+20.0 and 21.1 ps that the same driver adds at the first two loads of the routed clock net), so the clock read
+late: ``dig_valid``'s arrival in the writer's session rose by 11.3 ps at SS, and the outputs and input holds read
+pessimistic.
+
+On the copy, the model now written passes 111 of 111 groups; the largest distances from the expected difference
+were -7.3 ps (dig\_ input setup at SS), +7.2 ps (reset at FF) and -6.5 ps (ul\_ input setup at SS) against 8 ps,
+and -24.5 ps for the rot\_ and clk input setup at SS against 30 ps. The probes and trial models are not part of the
+project.
