@@ -24,6 +24,12 @@ as fixed.
 
 ## Release 1.4
 
+**The block is not signed off.** `make model-timing`, one of the project's own checks, which `make signoff` runs,
+misses six of 111 group comparisons on the committed Liberty views, and the miss stands in `signoff/pending` under
+`model_timing` with its figures and cause. The committed views are those of run full-10 at 44843cc, the last
+clean-checkout run finished; they were written by the earlier `flow/timing_model.tcl`. The script in the tree since
+3ab2434 writes views that answer the measured causes, and no clean-checkout `make signoff` has written them yet.
+
 Release 1.4 is run full-8: one `make signoff` from a clean checkout of 9be638e, in an empty build folder on 8
 threads (3 h 33 min, 29.4 GB peak), recorded in `runs/release-1.4.rst` with its commit, the verdicts as printed,
 each stage's run time and peak memory, and the checksums of every stage's database and of the hand-off views.
@@ -44,8 +50,8 @@ power corner to SS and the record still held the TT power. `signoff run --record
 
 A third, run full-10 at 44843cc (the same flow inputs), is the first clean-checkout `make signoff` whose own
 sign-off ended **SIGNOFF PASS** (`bru: 30 passed`, `rebuilt` and `record` included) with no later run
-(`runs/repeat.rst`). The target still exits non-zero, since the own check `make model-timing` keeps its six
-listed misses. Its files equal full-9's in content through the final database: byte for byte through
+(`runs/repeat.rst`). The target still exits non-zero, since the own check `make model-timing` misses six groups
+on its views. Its files equal full-9's in content through the final database: byte for byte through
 `5_2_route.odb` and for the netlist, LEF and Liberty views; the ECO rounds' routed databases, `6_final.odb` and
 the GDS differ in bytes but not in instances, places, masters or routed wires (`flow/dump_content.py`) or in
 geometry (`flow/compare_gds.py`), and the SPEFs differ in their write date alone.
@@ -137,29 +143,29 @@ port registers, useful-skew delay buffers, and routed hold and slew buffers; the
 routed result) and a third stage of hold-margin threshold swaps on the routed result, fill, GDS, the LEF abstract
 with the L outline, Liberty views at SS, TT and FF compared with flat timing (`make model-timing`, with the
 differences listed and explained in `tests/model_timing/accepted.txt` and `doc/integration.rst`; six groups miss on
-full-8's views, below), hand-off SDCs with the arrivals resolved to numbers (`make handoff-sdc`), and in sign-off,
+the committed views, below), hand-off SDCs with the arrivals resolved to numbers (`make handoff-sdc`), and in sign-off,
 every check: setup and hold in both modes at SS, TT and FF, slew and capacitance, the clock-pin slew at TT, port
 register clock arrival, port buffers, DRC, LVS, IR drop, power, equivalence, crossings and the rebuilt views. How
 each class of full-2's misses was closed is in `runs/closure.rst`.
 
-Open: nothing is in `signoff/pending`. These weaknesses and misses are listed:
+Open: `model_timing` in `signoff/pending`, the model-timing misses below; until a clean-checkout `make signoff`
+writes views on which that check passes, the block is not signed off. These weaknesses and misses are listed:
 
 - `make signoff` from a clean checkout exits non-zero even when sign-off passes (full-10), because of the
   model-timing misses below. Full-8's recorded checksums of `5_route.odb`, `6_final.odb`, GDS and SPEF differ from
   full-9's and full-10's, and full-8's files are gone, so that difference was not compared by content. Where the
   bytes of the ECO rounds' and final databases differ between full-9 and full-10 was not traced; the record's
   `5_route.odb` checksum is taken after the ECO rounds have written over that file.
-- `make model-timing`, one of the project's own checks, fails on full-8's, full-9's and full-10's views: 105 of 111 group comparisons
-  pass; the reset input setup at SS, TT and FF lies 9.2, 12.7 and 13.7 ps from the latency that its cause
-  predicts, the `dig_` input hold at SS 8.0 ps and the `dig_` and `ul_` output setup at TT 8.4 and 8.1 ps, against
-  a tolerance of 8 ps (full-6: 111 of 111; full-7: 110 of 111). These stay misses: the views were not changed and no
-  limit was eased. On a copy of a 499b24e build finished without its ECO rounds, the reset groups still miss, so the
-  ECO's clock branch is not their cause; the model's inputs are timed from an ideal edge without the constraints'
-  drivers (the rst_n input buffer runs 9.2 ps faster at SS), and the clock-to-output tables lie 6 to 9 ps above the
-  same paths timed flat, from `write_timing_model` itself for a reason not found (`runs/model_timing.rst`). A model
-  with the drivers' slews on the data inputs met the reset and input hold groups there but not the outputs, and
-  missed the `dig_` input setup at SS by 0.2 ps; it was not taken. The tolerances are stated rules rather than
-  derived ones.
+- `make model-timing`, one of the project's own checks, fails on the committed views (full-10's; full-8's and
+  full-9's gave the same): 105 of 111 group comparisons pass; the reset input setup at SS, TT and FF lies 9.2,
+  12.7 and 13.7 ps from the latency that its cause predicts, the `dig_` input hold at SS 8.0 ps and the `dig_` and
+  `ul_` output setup at TT 8.4 and 8.1 ps, against a tolerance of 8 ps. These views time each input from an ideal
+  edge without the constraints' driving cell (the rst_n input buffer runs 9.2 ps faster at SS), and
+  `write_timing_model` places the session's arrival at an output, which holds the external load, at the pin's own
+  capacitance, so that the clock-to-output tables read high (`runs/model_timing.rst`). The views that
+  `flow/timing_model.tcl` writes since 3ab2434 answer both causes and passed 111 of 111 on a copy of a 499b24e
+  build finished without its ECO rounds, which is not the release layout; no clean-checkout run has written them.
+  No tolerance was eased. The tolerances are stated rules rather than derived ones.
 - The ECO's clock edits are timed with estimated wires. In full-8 the first round's clock slew buffers moved 576
   clock pins by more than 5 ps once routed, one launch register 45.2 ps later, and the second round's session
   read setup -18.6 ps at SS and hold -11.2 ps at FF before its 411 threshold swaps, 12 useful-skew buffers and 13
