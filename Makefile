@@ -80,7 +80,7 @@ signoff: signoff-packages finish
 # Release record of the last whole sign-off, with the committed views' checksums
 # RUN_NAME names the run, RECORD_LOG the output of signoff run --record on its build. SECOND_BUILD, with SECOND_LOG, SECOND_COMMIT and SECOND_NAME, adds a second
 # clean-checkout run of the release commit, and the record then compares the two runs' files.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 RUN_NAME ?=
 RUN_COMMIT ?=
 RECORD_LOG ?=

@@ -4,9 +4,9 @@ Gianfarrow-BRU integration notes
 The block ``bru`` is the blind-rotation engine of the accelerator, hardened as one flat ASAP7 block with an
 L-shaped outline. The top level places 32 of them, each beside its key-product partition, with the neighbour's
 twiddle store in the block's notch. What the ports do is specified in :doc:`interface`, and the floorplan and
-clocking are derived in :doc:`specification`. Every measured figure below comes from the release run (release 1.4,
-run full-8), whose record gives its commit, except the static drop and the power at SS, which come from run
-full-9.
+clocking are derived in :doc:`specification`. Every measured figure below comes from release 1.4's run full-8, whose
+record gives its commit, except the static drop and the power at SS, which come from run full-9, and the Liberty
+views and their accuracy, which come from release 1.5's run full-12, a clean-checkout rebuild of the same layout.
 
 Hand-off views
 --------------
@@ -181,21 +181,49 @@ These properties of the views show in the check and have to be covered at the to
 
 - ``write_timing_model`` leaves out on-chip variation, so the setup and hold arcs of the inputs are nominal. The
   top's derates reach the clock-to-output arcs only.
-- The views time each input from an ideal edge at the port, without the driver that ``bru_func.sdc`` assumes, so
-  an input with a long port net reads its first buffer faster than flat timing does (9.2 ps for ``rst_n`` at SS),
-  optimistic for setup and pessimistic for hold. The clock-to-output tables lie 6 to 9 ps above the same paths
-  timed flat (``runs/model_timing.rst``).
+- The setup and hold arcs of the inputs are scalars. The views time each data input from the transition that
+  the driving cell of ``bru_func.sdc`` (BUFx2) gives into the pin's capacitance, and each clock input from an
+  ideal edge. A top that drives a data pin with a slower transition than that cell reads the pin's first buffer
+  later than the views hold, and a faster one earlier.
+- Each clock-to-output table gives the block's latest arrival at the port net's own capacitance plus the
+  constraints' 4 fF, and about that point the slope of the output driver into a lumped load. A much larger load
+  on a pin with a long port net (``scan_out[10]`` holds 48.2 fF) reads optimistic, since the table cannot give
+  the extra wire delay of a load at the far end.
 - Each output has one clock-to-output table, from its latest path, which the top also reads for hold. Hold at the
   outputs therefore reads optimistic, most of all on the valid and ready outputs.
 - The bound on the reset synchronizer inputs leaves out the clock latency, which a setup arc always holds. The top
-  restates the bound on ``rst_n`` and ``cfg_rst_n``, and the reset group is accepted with that reason.
+  restates the bound on ``rst_n`` and ``cfg_rst_n``, and the reset group is accepted with that reason. At FF in run
+  full-12 the arc of ``rst_n`` holds 6.8 ps more clock latency than flat timing gives from the clock net's load
+  on its branch, since the views time the clock from an ideal edge at the ``clk`` pin and so hold the port net's
+  wire delay, which flat timing counts inside the driver's delay. The check's prediction, counted from the
+  later of the net's two loads, is 6.2 ps lower still, and the group reads 9.1 ps optimistic against it, which
+  misses the 8 ps tolerance (``signoff/pending``).
 - Hold inside the block is met at FF by only +2.18 ps in sign-off of the block alone (the release run). A top that times the block flat, with its own clock driver, boundary parasitics and
   derates, can read internal hold a few picoseconds worse than the block alone, and such misses would be inside
   the block. The views cannot show them. Time the block flat at FF at the top, or drive its clock pins as the
   constraints assume, before relying on the block's own hold figure. This was not measured here, since no top
   exists in this project.
 
-The figures of the first runs are in ``runs/model_timing.rst``.
+The views' remaining error against the check's prediction, by group and corner, in ps, setup / hold, from run
+full-12 (negative reads pessimistic at the top, positive optimistic; the output hold is predicted from the
+model's own table):
+
+=========  ======  =============  =============  =============
+Group      Dir     SS             TT             FF
+=========  ======  =============  =============  =============
+dig\_      input   -7.3 / +3.6    -2.6 / -1.4    -1.3 / -1.8
+prd\_      input   -4.3 / +2.6    +0.4 / -2.0    +1.6 / -2.7
+rot\_      input   -24.5 / +3.9   -14.9 / -0.7   -10.2 / -1.1
+ld\_       input   -3.6 / +2.2    +0.9 / -2.1    +2.2 / -3.1
+ul\_       input   -6.4 / +2.9    -1.9 / -0.7    -0.6 / -1.2
+reg\_      input   -3.9 / +4.4    -2.5 / +2.8    -1.7 / +1.9
+scan\_     input   -2.9 / +1.5    +1.0 / -1.5    +2.2 / -2.2
+reset      input   -1.9           +5.4           +9.1
+reg\_      output  +4.3 / 0.0     +2.7 / 0.0     +1.8 / 0.0
+others     output  +2.6 / 0.0     -2.0 / 0.0     -3.0 / 0.0
+=========  ======  =============  =============  =============
+
+The figures of every run of the check are in ``runs/model_timing.rst``.
 
 Digit latency
 -------------

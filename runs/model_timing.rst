@@ -296,3 +296,58 @@ On the copy, the model now written passes 111 of 111 groups; the largest distanc
 were -7.3 ps (dig\_ input setup at SS), +7.2 ps (reset at FF) and -6.5 ps (ul\_ input setup at SS) against 8 ps,
 and -24.5 ps for the rot\_ and clk input setup at SS against 30 ps. The probes and trial models are not part of the
 project.
+
+Run full-12: the views on the release flow
+------------------------------------------
+
+Run full-12 is one ``make signoff`` from a clean checkout of 3ab2434 in an empty build folder, ECO rounds and
+hold margin stage included (:doc:`release-1.5`). Its databases equal full-8's byte for byte through detailed
+routing, and its views are the committed ones. ``make model-timing`` in that run passed 110 of 111 groups::
+
+    FAIL: reset input setup at fast: model 779.2, flat 586.9, difference +192.3 ps, expected +183.2 (latency), off by +9.1, tolerance 8 ps
+    model_timing: FAIL, 110 of 111 group comparisons within the tolerance of their expected difference, 1 problems
+
+Each group's distance from its expected difference in that run, in ps, setup / hold (the output hold is
+predicted from the model's own table, so it reads 0.0; the reset inputs have no hold check):
+
+=========  ======  =============  =============  =============
+Group      Dir     SS             TT             FF
+=========  ======  =============  =============  =============
+dig\_      input   -7.3 / +3.6    -2.6 / -1.4    -1.3 / -1.8
+prd\_      input   -4.3 / +2.6    +0.4 / -2.0    +1.6 / -2.7
+rot\_      input   -24.5 / +3.9   -14.9 / -0.7   -10.2 / -1.1
+ld\_       input   -3.6 / +2.2    +0.9 / -2.1    +2.2 / -3.1
+ul\_       input   -6.4 / +2.9    -1.9 / -0.7    -0.6 / -1.2
+reg\_      input   -3.9 / +4.4    -2.5 / +2.8    -1.7 / +1.9
+scan\_     input   -2.9 / +1.5    +1.0 / -1.5    +2.2 / -2.2
+reset      input   -1.9           +5.4           +9.1
+reg\_      output  +4.3 / 0.0     +2.7 / 0.0     +1.8 / 0.0
+others     output  +2.6 / 0.0     -2.0 / 0.0     -3.0 / 0.0
+=========  ======  =============  =============  =============
+
+Without derates, ``rot_valid`` reads 21.1 ps pessimistic at SS, 12.5 at TT and 8.4 at FF (the check's no-OCV
+reports of full-12).
+
+The reset miss was traced on full-12's build at FF, without derates, where the group lies +9.6 ps off: a flat
+session with the constraints, a session with the views' inputs (the driving cells left out, the data inputs at
+the transitions of ``input_transitions.tcl``, an ideal clock) and the check's one-cell top, each reporting the
+path from ``rst_n`` to ``u_reset_sync.stage1_q``. The sessions were run by hand and are not part of the project.
+
+- The model's setup arc for ``rst_n`` (-152.4 ps) holds 194.4 ps of clock latency to the first stage, given the
+  29.8 ps data path from the pin and the stage's 12.1 ps setup. The check predicts 181.4 ps: the stage's clock
+  arrival in flat timing, 209.0 ps, less that of the later of the clock port net's two loads, ``clkbuf_0_clk/A``
+  at 27.7 ps. The stage hangs on the other load, ``delaybuf_24_clk/A``, which flat timing reaches at 21.4 ps,
+  the driving cell's delay with no wire delay after it. From the views' ideal edge at the ``clk`` pin, the port
+  net's wire takes 13.4 ps to that buffer. The model's latency lies 6.8 ps above flat timing's from that buffer
+  (187.6 ps) and 13.0 ps above the prediction.
+- The data side gives back 3.4 ps: the one-cell top's BUFx2 into the lumped pin takes 11.1 ps where flat
+  timing's takes 13.5 ps into the routed net (+2.4 ps), and the arc's path from the pin is 5.8 ps slower than
+  flat timing's from the port (the views' session adds 4.7 ps of wire delay from the pin to the input buffer,
+  which flat timing counts inside its driving cell's delay).
+
+So the reset arcs hold the clock port net's wire delay from an ideal edge, which flat timing counts inside the
+driving cell's delay, and the check's prediction counts from the later load. How much of the same wire delay the
+other groups' arcs hold was not measured. On the copy of full-11 the same group lay +7.2 ps
+off at FF; why full-12's ECO rounds move it to +9.1 ps was not traced. Timing the clock inputs from the lumped
+driver's transition made the reset group worse on the copy (table above). No further model was tried on the
+release layout.

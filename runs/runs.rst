@@ -379,5 +379,15 @@ full-2 rows after detailed routing use extracted parasitics (the last one sign-o
      - 0 beyond a stock block's classes
      - 63,898 cells, 9,218.3 um²; 91.7 mW at SS
      - :doc:`repeat`
+   * - full-12, ``make signoff`` from a clean checkout in an empty build folder on a new machine, with views written by the drivers' transitions and calibrated tables; databases equal full-8's byte for byte through detailed routing
+     - 3ab2434
+     - sign-off by ``make signoff`` (SIGNOFF FAIL on ``rebuilt`` alone: new views), then ``signoff run --record`` and ``--release`` with its views committed; own check model-timing 110 of 111
+     - +12.4
+     - 0
+     - +2.18 (FF)
+     - 0 router violations
+     - 0 beyond a stock block's classes
+     - 63,898 cells, 9,218.3 um²; 91.7 mW at SS
+     - :doc:`release-1.5`, :doc:`model_timing`
 
 The first synthesis and the outline are recorded in :doc:`synthesis`.

@@ -22,13 +22,28 @@ quarter of 120.528 x 118.800 um notched out (die area 42,956.2 um2, L-shaped cor
 The specification's limits now hold that outline (`die_area_um2` at most 57,275), and `flow/floorplan.py` takes it
 as fixed.
 
-## Release 1.4
+## Release 1.5
 
 **The block is not signed off.** `make model-timing`, one of the project's own checks, which `make signoff` runs,
-misses six of 111 group comparisons on the committed Liberty views, and the miss stands in `signoff/pending` under
-`model_timing` with its figures and cause. The committed views are those of run full-10 at 44843cc, the last
-clean-checkout run finished; they were written by the earlier `flow/timing_model.tcl`. The script in the tree since
-3ab2434 writes views that answer the measured causes, and no clean-checkout `make signoff` has written them yet.
+misses one of 111 group comparisons on the committed Liberty views: the reset input setup at FF lies +9.1 ps from
+the latency that the check predicts, against a tolerance of 8 ps. The miss stands in `signoff/pending` under
+`model_timing` with its figure and cause, and `make signoff` exits non-zero because of it.
+
+Release 1.5 is run full-12: one `make signoff` from a clean checkout of 3ab2434, in an empty build folder on a new
+machine, on 8 threads (3 h 12 min, 28.4 GB peak), recorded in `runs/release-1.5.rst`. It changes the Liberty views alone:
+`flow/timing_model.tcl` now times each data input from the transition that its driving cell gives into the pin's
+capacitance and sets each clock-to-output table to the session's arrival at the constraints' load, which took
+`make model-timing` from 105 to 110 of 111 groups (`runs/model_timing.rst`). The layout is release 1.4's: full-12's
+databases equal full-8's byte for byte from `1_synth.odb` to `5_2_route.odb`, as do the netlist and the LEF
+abstract, and sign-off read the recorded figures (`record`, 18 of 18 items). Its own sign-off ended
+`SIGNOFF FAIL bru (not signed off): 29 passed; failed: rebuilt`, because `views/` still held release 1.4's Liberty
+files. With full-12's views committed, `signoff run signoff/bru.toml --record` on the same build ended
+**SIGNOFF PASS** (`bru: 29 passed`, the figures written to `runs/signoff.csv` unchanged), and
+`signoff run --release` on it ended `SIGNOFF PASS bru: 30 passed` with `rebuilt` and `record` compared, setup
++12.423 ps at SS and hold +2.184 ps at FF (the `--release` run is not in the record, which its generator writes
+from the first two runs). Sign-off passes; the own check above does not.
+
+## Release 1.4
 
 Release 1.4 is run full-8: one `make signoff` from a clean checkout of 9be638e, in an empty build folder on 8
 threads (3 h 33 min, 29.4 GB peak), recorded in `runs/release-1.4.rst` with its commit, the verdicts as printed,
@@ -36,9 +51,9 @@ each stage's run time and peak memory, and the checksums of every stage's databa
 Its own sign-off ended `SIGNOFF FAIL bru (not signed off): 28 passed; failed: rebuilt, record`, every other
 check passing, since the committed views and record were still release 1.3's. With full-8's views in `views/`,
 `signoff run signoff/bru.toml --record` on the same build ends **SIGNOFF PASS** for `bru` in func and shift at
-SS, TT and FF, with `signoff/pending` empty (`runs/release-1.4.rst`). The LEF abstract, the Liberty views at SS, TT
-and FF and the hand-off SDCs of each mode and corner are committed in `views/`; the netlist, GDS, SPEF and
-database are build outputs.
+SS, TT and FF, with `signoff/pending` empty (`runs/release-1.4.rst`). Its Liberty views stay in the history at 832f63f,
+replaced by release 1.5's; the LEF abstract and the hand-off SDCs of each mode and corner in `views/` are the same
+for both releases, and the netlist, GDS, SPEF and database are build outputs.
 
 A second clean-checkout `make signoff` of the release flow, run full-9 at 02cd31e (which changes no flow
 input, only documents, views, the record tool and the locked limits), gave full-8's netlist byte for byte, the
@@ -105,10 +120,11 @@ full-4h, SIGNOFF PASS) was built in a copy of full-4's build rather than from a 
 Figures come from the release run full-8, the clean-checkout `make signoff` of 9be638e (`runs/release-1.4.rst`,
 `runs/recovery.rst`), with sign-off's own extraction, at SS (0.63 V, 100 C) in func mode unless marked. The
 static drop and the power at SS come from run full-9, a clean-checkout `make signoff` of the same flow at
-02cd31e whose netlist, views and timing equal full-8's (`runs/power_ss.rst`). The last
+02cd31e whose netlist, views and timing equal full-8's (`runs/power_ss.rst`). Release 1.5's run full-12 rebuilt
+the same layout, and sign-off read the same figures (`runs/release-1.5.rst`). The last
 column gives release 1.3's run full-6 (`runs/signoff.rst`, `runs/closure.rst`).
 
-| Target | Specification | Release 1.4 (full-8) | Release 1.3 (full-6) |
+| Target | Specification | Releases 1.4 and 1.5 (full-8, full-12) | Release 1.3 (full-6) |
 |---|---|---|---|
 | Compute clock | 869.5 ps at SS, 5% OCV, 26 ps setup uncertainty | setup WNS +12.4 ps at SS, +65.9 ps at TT, +92.6 ps at FF; shift +610.7 ps at SS | +1.8 ps at SS, +104.3 ps at TT, +146.4 ps at FF; shift +612 ps |
 | Hold | 8 ps uncertainty, also at FF | +2.18 ps at FF, +14.0 ps at SS, +11.4 ps at TT, in func and shift | +0.67 ps at FF, +8.8 ps at SS, +9.2 ps at TT |
@@ -142,30 +158,28 @@ in two rounds (threshold swaps, clock buffers at slow clock pins, a clock branch
 port registers, useful-skew delay buffers, and routed hold and slew buffers; the second round times the first one's
 routed result) and a third stage of hold-margin threshold swaps on the routed result, fill, GDS, the LEF abstract
 with the L outline, Liberty views at SS, TT and FF compared with flat timing (`make model-timing`, with the
-differences listed and explained in `tests/model_timing/accepted.txt` and `doc/integration.rst`; six groups miss on
+differences listed and explained in `tests/model_timing/accepted.txt` and `doc/integration.rst`; one group misses on
 the committed views, below), hand-off SDCs with the arrivals resolved to numbers (`make handoff-sdc`), and in sign-off,
 every check: setup and hold in both modes at SS, TT and FF, slew and capacitance, the clock-pin slew at TT, port
 register clock arrival, port buffers, DRC, LVS, IR drop, power, equivalence, crossings and the rebuilt views. How
 each class of full-2's misses was closed is in `runs/closure.rst`.
 
-Open: `model_timing` in `signoff/pending`, the model-timing misses below; until a clean-checkout `make signoff`
+Open: `model_timing` in `signoff/pending`, the model-timing miss below; until a clean-checkout `make signoff`
 writes views on which that check passes, the block is not signed off. These weaknesses and misses are listed:
 
 - `make signoff` from a clean checkout exits non-zero even when sign-off passes (full-10), because of the
-  model-timing misses below. Full-8's recorded checksums of `5_route.odb`, `6_final.odb`, GDS and SPEF differ from
+  model-timing miss below (full-12 also failed `rebuilt`, since it wrote new views). Full-8's recorded checksums of `5_route.odb`, `6_final.odb`, GDS and SPEF differ from
   full-9's and full-10's, and full-8's files are gone, so that difference was not compared by content. Where the
   bytes of the ECO rounds' and final databases differ between full-9 and full-10 was not traced; the record's
   `5_route.odb` checksum is taken after the ECO rounds have written over that file.
-- `make model-timing`, one of the project's own checks, fails on the committed views (full-10's; full-8's and
-  full-9's gave the same): 105 of 111 group comparisons pass; the reset input setup at SS, TT and FF lies 9.2,
-  12.7 and 13.7 ps from the latency that its cause predicts, the `dig_` input hold at SS 8.0 ps and the `dig_` and
-  `ul_` output setup at TT 8.4 and 8.1 ps, against a tolerance of 8 ps. These views time each input from an ideal
-  edge without the constraints' driving cell (the rst_n input buffer runs 9.2 ps faster at SS), and
-  `write_timing_model` places the session's arrival at an output, which holds the external load, at the pin's own
-  capacitance, so that the clock-to-output tables read high (`runs/model_timing.rst`). The views that
-  `flow/timing_model.tcl` writes since 3ab2434 answer both causes and passed 111 of 111 on a copy of a 499b24e
-  build finished without its ECO rounds, which is not the release layout; no clean-checkout run has written them.
-  No tolerance was eased. The tolerances are stated rules rather than derived ones.
+- `make model-timing`, one of the project's own checks, fails on the committed views (run full-12): 110 of 111
+  group comparisons pass, and the reset input setup at FF lies +9.1 ps from the latency that its cause predicts,
+  against a tolerance of 8 ps (-1.9 ps at SS, +5.4 ps at TT). The arc of `rst_n` holds more clock latency than
+  predicted, because the views time the clock from an ideal edge at the `clk` pin, so that the arc holds the port
+  net's wire delay, which flat timing counts inside the driving cell's delay, and because the prediction counts
+  from the later of the clock port net's two loads (`runs/model_timing.rst`). Why the group lay +7.2 ps off on a
+  copy of a 499b24e build finished without its ECO rounds, and +9.1 ps on the release layout, was not traced. No
+  tolerance was eased. The tolerances are stated rules rather than derived ones.
 - The ECO's clock edits are timed with estimated wires. In full-8 the first round's clock slew buffers moved 576
   clock pins by more than 5 ps once routed, one launch register 45.2 ps later, and the second round's session
   read setup -18.6 ps at SS and hold -11.2 ps at FF before its 411 threshold swaps, 12 useful-skew buffers and 13
@@ -210,7 +224,7 @@ starts with `tool:` says so; there is none at present.
 | `make handoff-sdc` | the hand-off SDC of each mode and corner (`views/bru_*_handoff_*.sdc`, written by `flow/handoff_sdc.sh` from a routed block) against the committed SDC, by worst slack of each port group |
 | `make unit_images` | the final standard cells coloured by unit (`flow/images_units.tcl`; `BRU_RUN` names the run) |
 | `make correlation`, `make clock_report` | the estimate of each stage against sign-off's extraction on the worst endpoints, and the clock tree's insertion, skew by gate branch, port registers against the mean arrival, local skew and hold buffers (`flow/flow.mk` names the variables) |
-| `make release-record` | `runs/release-1.4.rst` (`RELEASE` names another) from the last `make signoff`: verdicts, stage times and memory, checksums of every stage's database and of the views; `RECORD_LOG` adds the `--record` run's verdict and `SECOND_BUILD` a second run, whose files it compares |
+| `make release-record` | `runs/release-1.5.rst` (`RELEASE` names another) from the last `make signoff`: verdicts, stage times and memory, checksums of every stage's database and of the views; `RECORD_LOG` adds the `--record` run's verdict and `SECOND_BUILD` a second run, whose files it compares |
 | `make model` | the Murphi models, outside CI (about four minutes) |
 
 The test command is `make ci`.
